@@ -1,0 +1,531 @@
+Pequin-ECE interface specification
+==================================
+
+Pequin-ECE computes Reed-Solomon parity over GF(2^8) for stripes of up to 16
+data fragments and 4 parity fragments of 512 bytes each. Reconstruction of a
+degraded read is the same linear combination with an inverted coefficient
+matrix, so the block does not distinguish the two beyond the queue that a job
+waits in. This document gives everything that is visible at the ports and
+registers of the top level ``pequin_ece`` and of the hardened engine
+``gf_engine``. It is written to be verified from.
+
+All core ports are synchronous to ``clk`` (SDC clock ``core_clk``, 0.943 ns).
+The APB port is synchronous to ``apb_pclk`` (SDC clock ``apb_clk``, 5.0 ns),
+which is asynchronous to the core clock.
+
+Arithmetic
+----------
+
+The field is GF(2^8) with the reduction polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D). Addition is XOR.
+
+A stripe has ``k`` data fragments (1 to 16) and ``m`` parity rows (1 to 4). A
+fragment is 512 bytes, sent as 16 beats of 32 bytes. Parity byte ``n`` of row
+``p`` is
+
+    P[p][n] = XOR over f = 0 .. k-1 of  C[p][f] * D[f][n]
+
+where ``D[f][n]`` is byte ``n`` of data fragment ``f`` and ``C[p][f]`` is the
+coefficient of fragment ``f`` for row ``p`` in the stripe's matrix. Byte ``n``
+of a fragment travels in beat ``n / 32``, at bits ``8*(n mod 32) + 7`` down to
+``8*(n mod 32)`` of the beat's data. The same byte position is used on egress.
+
+Ports of pequin_ece
+-------------------
+
+The parameter ``NUM_ENGINES`` (E) is 4. ``SCAN_CHAINS`` is 2E + 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - clk
+     - in
+     - 1
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - core reset, asynchronous, active low
+   * - ing_tvalid
+     - in
+     - 1
+     - ingress beat valid
+   * - ing_tready
+     - out
+     - 1
+     - ingress beat ready
+   * - ing_tdata
+     - in
+     - 256
+     - ingress beat data
+   * - ing_tuser
+     - in
+     - 16
+     - {stripe tag[15:8], fragment index[7:4], beat index[3:0]}
+   * - ing_credit_valid
+     - out
+     - 1
+     - one-cycle pulse: a stripe has been given a context
+   * - ing_credit_tag
+     - out
+     - 8
+     - stripe tag of the credit
+   * - ing_credit_engine
+     - out
+     - 3
+     - engine that holds the stripe
+   * - egr_tvalid
+     - out
+     - 1
+     - egress beat valid
+   * - egr_tready
+     - in
+     - 1
+     - egress beat ready
+   * - egr_tdata
+     - out
+     - 256
+     - parity beat data
+   * - egr_tuser
+     - out
+     - 14
+     - {stripe tag[13:6], parity row[5:4], beat index[3:0]}
+   * - egr_tlast
+     - out
+     - 1
+     - last beat of the stripe
+   * - cpl_valid
+     - out
+     - 1
+     - completion valid
+   * - cpl_ready
+     - in
+     - 1
+     - completion ready
+   * - cpl_data
+     - out
+     - 32
+     - completion word
+   * - desc_valid
+     - in
+     - 1
+     - descriptor valid
+   * - desc_ready
+     - out
+     - 1
+     - descriptor ready
+   * - desc_data
+     - in
+     - 64
+     - job descriptor
+   * - apb_pclk
+     - in
+     - 1
+     - APB clock
+   * - apb_presetn
+     - in
+     - 1
+     - APB reset, asynchronous, active low
+   * - apb_paddr
+     - in
+     - 12
+     - byte address
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - APB3 controls
+   * - apb_pwdata
+     - in
+     - 32
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - transfer done
+   * - apb_pslverr
+     - out
+     - 1
+     - transfer error
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable
+   * - scan_mode
+     - in
+     - 1
+     - test mode: bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - SCAN_CHAINS
+     - chain inputs
+   * - scan_out
+     - out
+     - SCAN_CHAINS
+     - chain outputs
+
+Every valid/ready port follows the AXI4-Stream rule: a transfer happens at a
+rising edge of ``clk`` where both are 1, and a source that has raised valid
+keeps valid and its data until the transfer. Ready may depend on nothing that
+the source presents in the same cycle. Every input and output is registered
+next to its pin. In functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+Job descriptor
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - stripe tag
+   * - 23:8
+     - job id
+   * - 28:24
+     - matrix (0 to 31)
+   * - 32:29
+     - k - 1
+   * - 34:33
+     - m - 1
+   * - 35
+     - class: 0 encode, 1 reconstruction
+   * - 63:36
+     - reserved, must be 0
+
+A descriptor with any reserved bit set is accepted, dropped, and counted in
+``DESC_ERROR_COUNT``. It gets no credit and no completion. Every other
+descriptor waits in the queue of its class. Each queue holds 64 descriptors
+in its memory and two more in its head buffer. A descriptor whose queue is
+full waits in the port register, and ``desc_ready`` falls once the port's
+two-entry buffer is full, so a full queue also stops descriptors of the
+other class.
+
+Credits and contexts
+--------------------
+
+The block holds 2E stripe contexts, two on each engine. Context ``c`` is slot
+``c mod 2`` of engine ``c / 2``. A descriptor leaves its queue when the
+credit arbiter grants it a context. The grant writes the context, appends
+the job to the job-order list, and returns a credit on ``ing_credit_valid``
+with the stripe tag and engine index. The credit pulse has no ready: the
+DMA complex must take every credit.
+
+Grant rules, all decided in one cycle from registered state:
+
+- Engines are granted in strict round-robin order. The next grant goes to
+  the engine after the previous grant's, and waits until that engine has a
+  free context.
+- After a grant of a stripe with ``m`` parity rows, the next grant waits at
+  least ``16 * m`` cycles.
+- A queue head whose stripe tag equals the tag of a context in use is not
+  granted. The other queue's head may be granted meanwhile. Two jobs with
+  one tag therefore never hold contexts together.
+- Each class counts the beats still owed by its stripes that hold a context.
+  A free context goes to the reconstruction head while the reconstruction
+  class owes at most ``RECON_OWED_LIMIT`` beats, or when no encode head can
+  be granted. Otherwise it goes to the encode head.
+
+Ingress
+-------
+
+A stripe's beats may be sent only after its credit. ``ing_tuser`` gives the
+stripe tag, the fragment index ``f`` and the beat index ``b``. A stripe owes
+``16 * k`` beats from its grant. The beats of one fragment must come in
+order 0 to 15. Fragments of one stripe, and stripes, may interleave in any
+order.
+
+Each beat is judged at the lookup, one at a time in arrival order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - tag matches no context, or the context owes no more beats
+     - dropped and counted in ``DROP_COUNT``; no owed count changes
+   * - ``f >= k``, or ``b`` differs from the fragment's next beat, or the
+       fragment has had all 16 beats
+     - counted against the stripe's owed beats, dropped, and the stripe's
+       error flag is set
+   * - otherwise
+     - counted against the owed beats and accumulated into the parity
+
+Every beat that matches a context that still owes beats counts once against
+the owed count, so a stripe always completes, with its error flag set if a
+beat was dropped. A stripe that owes nothing more is treated as absent.
+
+``ing_tready`` is a registered signal derived from the fill level of a
+two-entry buffer at the port, so no beat is lost when ready falls. A beat
+whose engine has both staging entries full waits at the head of that buffer
+and stops the beats behind it.
+
+Ingress protocol for full throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block sustains E x 8 bytes per cycle, 32 bytes per cycle (one beat per
+cycle) with four engines, when the DMA complex keeps to this protocol:
+
+- Keep one stripe in flight on each engine, using the engine index of each
+  credit, and start the stripes in credit order.
+- Send each stripe's fragments in order (fragment 0 beats 0 to 15, then
+  fragment 1, and so on).
+- Interleave beats across the engines, one beat for each engine in turn.
+
+Other orders are correct but can be slower. Sending all fragments' beat 0,
+then all fragments' beat 1, spreads the cycles in which an engine can read
+its parity banks for draining, and is measured separately.
+
+A beat that meets no contention reaches its partial-parity banks within
+9 cycles of the ingress port: the last word of a beat captured at the port
+at the end of cycle 0 is written to its bank at the end of cycle 8.
+
+Egress and completions
+----------------------
+
+Stripes drain in grant order. A stripe drains once it owes no beats and its
+last beat has left the staging register. It gives ``16 * m`` beats in the
+order row 0 beats 0 to 15, row 1 beats 0 to 15, and so on. ``egr_tuser``
+carries the tag, row and beat, and ``egr_tlast`` marks the stripe's last
+beat. After the last beat has been accepted, the completion is presented:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - job id
+   * - 23:16
+     - stripe tag
+   * - 24
+     - error: a beat of the stripe was dropped
+   * - 25
+     - class
+   * - 31:26
+     - 0
+
+Completions come in grant order. When the completion has been accepted, the
+context is released: its touched bits and counts are cleared and it can be
+granted again from the next cycle. Releases happen one at a time, so two
+contexts are never freed in one cycle. Back-pressure on egress or
+completions never loses a beat or a completion. It stops draining once the
+egress buffer of eight beats is full, and stops grants once every context
+waits for its completion.
+
+Registers
+---------
+
+APB3, 32-bit, byte address ``apb_paddr``; bits 1:0 are ignored. An access to
+an address not listed ends with ``PSLVERR`` and reads 0. Accesses are carried
+into the core clock domain, so each takes several ``apb_pclk`` cycles, with
+``PREADY`` low meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ID
+     - RO
+     - 0x45434501
+     - block identifier and version
+   * - 0x004
+     - CONFIG
+     - RO
+     - 0x00400804
+     - [3:0] NUM_ENGINES, [11:8] contexts (2E), [22:16] queue depth 64
+   * - 0x008
+     - RECON_OWED_LIMIT
+     - RW
+     - 256
+     - [11:0] owed-beat limit for reconstruction priority
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - [6:0] encode queue level, [14:8] reconstruction queue level,
+       [25:16] contexts in use (one bit each)
+   * - 0x010
+     - DROP_COUNT
+     - RW
+     - 0
+     - [15:0] beats dropped with no context, saturating; a write clears it
+   * - 0x014
+     - DESC_ERROR_COUNT
+     - RW
+     - 0
+     - [15:0] descriptors dropped for reserved bits, saturating; a write clears it
+   * - 0x018
+     - OWED
+     - RO
+     - 0
+     - [11:0] beats owed by encode stripes, [27:16] by reconstruction stripes
+   * - 0x800 to 0xFFC
+     - COEF
+     - RW
+     - unknown
+     - coefficient set of matrix ``a`` and fragment ``f`` at
+       0x800 + 64a + 4f; byte ``p`` is the coefficient for parity row ``p``
+
+The coefficient memory holds two sets in each 64-bit word, the even fragment
+in the low half. Each 32-bit write replaces exactly its own set: the core
+reads the word, replaces the half and writes it back before the access
+completes. The memory's content after power-up is unknown, so software
+loads every set that a matrix uses before granting a job on it. Rewriting a
+matrix while a stripe that uses it is in flight gives that stripe's beats
+either the old or the new set, beat by beat.
+
+An APB access takes the coefficient memory for one cycle (a read) or two
+(a write), with priority over the ingress lookup, which waits those cycles.
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` are asynchronous, active low, and may be
+asserted in any cycle. Each is synchronized in its own domain. A reset of one
+domain alone clears that domain's logic only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - rst_n
+     - 32 cycles of ``clk`` (and at least 4 cycles of ``apb_pclk``)
+     - every core register: queues, contexts, engines, egress, completions,
+       registers of the core half of the APB bridge. The coefficient memory
+       and the queue memories keep their content, but the queues are empty.
+   * - apb_presetn
+     - 8 cycles of ``apb_pclk``
+     - the APB half of the bridge
+
+While ``rst_n`` is low, and for up to 8 cycles after it rises, ``ing_tready``,
+``desc_ready``, ``egr_tvalid``, ``cpl_valid`` and ``ing_credit_valid`` are 0
+from the fourth cycle of the reset on. Transfers offered in that time are not
+taken. ``apb_pready`` is 0 while ``apb_presetn`` is low.
+
+An APB access made while the core is in reset, or that meets a core reset,
+ends with ``PSLVERR``. A write that meets a core reset may or may not have
+taken effect. After either reset ends, the next access completes normally:
+each half of the bridge loads its handshake toggle from its synchronized copy
+of the other half's, so no access is replayed or acknowledged early.
+
+Ports of gf_engine
+------------------
+
+The engine is hardened once and placed E times. Its inputs and outputs are
+registered at its own edge, except ``word_*``, which enter its input
+register after crossing the channel from the hub's staging registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - clk
+     - in
+     - 1
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset pipeline
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - scan_in, scan_out
+     - in, out
+     - 2
+     - the engine's own chains
+   * - word_valid
+     - in
+     - 1
+     - a word is on the link
+   * - word_context
+     - in
+     - 1
+     - context slot of the word
+   * - word_beat
+     - in
+     - 4
+     - beat index b
+   * - word_lane
+     - in
+     - 2
+     - lane j of the word in its beat
+   * - word_data
+     - in
+     - 64
+     - data word 4b + j of the fragment
+   * - word_coef
+     - in
+     - 32
+     - byte p: coefficient of the word's fragment for row p
+   * - word_hold
+     - out
+     - 1
+     - registered: hub must start no new beat for this engine
+   * - drain_req_valid
+     - in
+     - 1
+     - drain request
+   * - drain_req_context
+     - in
+     - 1
+     - context slot
+   * - drain_req_row
+     - in
+     - 2
+     - parity row
+   * - drain_req_beat
+     - in
+     - 4
+     - beat index
+   * - drain_release_valid
+     - in
+     - 1
+     - clear a context's touched bits
+   * - drain_release_context
+     - in
+     - 1
+     - context slot to clear
+   * - drain_valid
+     - out
+     - 1
+     - registered: drain data valid
+   * - drain_data
+     - out
+     - 256
+     - registered: one parity beat, lanes in order, 0 when not valid
+
+Word link. The hub sends the four words of a beat in four consecutive
+cycles, lanes 0 to 3. It starts a beat only while ``word_hold`` is 0; a beat
+already started is finished. The engine takes a word every cycle that
+``word_valid`` is 1.
+
+Drain requests. The engine queues up to eight requests and answers each with
+one ``drain_valid`` beat, in request order. A request is served in a cycle in
+which the engine's accumulate pipeline reads no bank, and only once no word
+of that context remains in the engine's pipeline. When the oldest request has
+waited 16 cycles, ``word_hold`` rises until it is served. The top keeps at
+most eight requests outstanding, and requests at one engine at a time, so
+the gathered ``drain_data`` of all engines can be ORed.
+
+``drain_release_valid`` clears the touched bits of one context. It is sent
+when the context is released, after the stripe's last drain.

@@ -1,0 +1,258 @@
+Pequin-ECE design plan
+======================
+
+Pequin-ECE is the erasure-coding engine of the storage accelerator. It takes
+job descriptors from the queue manager, hands stripes to E GF engines (E = 4),
+accumulates each stripe's parity in the engines' partial-parity banks as the
+fragment data streams in, and drains the parity in job order onto a 256-bit
+egress stream with one completion per stripe. The ports, registers and
+ordering rules are in the interface specification; this plan covers how the
+block is built. The core clock is 1.06 GHz (0.943 ns) at the slow corner
+(SS, 0.63 V, 100 C). The APB clock is 200 MHz and asynchronous.
+
+The block has two levels: ``gf_engine``, hardened once and placed E times,
+and the top ``pequin_ece``, which holds everything else.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - place
+     - contents
+   * - desc_port
+     - top
+     - west
+     - descriptor port buffer (two entries), reserved-bit check, routing by class
+   * - desc_queue (x2)
+     - top
+     - west
+     - one 64x64 1R1W macro (queue_ram) and a two-entry head buffer
+   * - credit_arbiter
+     - top
+     - west
+     - one grant decision a cycle, engine round-robin, credit spacing,
+       reconstruction priority, duplicate-tag hold
+   * - apb_bridge
+     - top
+     - west
+     - APB slave in the APB domain, toggle handshake, control and status registers
+   * - coef_store
+     - top
+     - hub
+     - 256x64 single-port macro (coef_ram), APB read-modify-write, lookup read port
+   * - context_table
+     - top
+     - hub
+     - 2E contexts, class owed counts, credit output
+   * - ingress_unit
+     - top
+     - hub
+     - port buffer, tag lookup, two staging entries per engine, word links
+   * - merge_unit
+     - top
+     - hub
+     - job-order list, drain requests, gather register, egress buffer, completions
+   * - gf_engine (xE)
+     - partition
+     - middle band
+     - input register, 32 GF multipliers, four partial-parity banks (bank_ram),
+       touched bits, drain request queue and read arbitration
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper: ``bank_ram``
+(fakeregfile_128x64), ``queue_ram`` (fakeregfile_64x64), ``coef_ram``
+(fakeram_256x64), ``clock_gate`` (ICGx1_ASAP7_75t_R), ``sync_cell`` (two-flop
+synchronizer) and ``reset_sync``. The kit ships no usable simulation model
+for these three memories, so the project has its own, with the LEF's pins, in
+``rtl/models``.
+
+Memory models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - behaviour at the rising clock edge
+   * - fakeregfile_128x64, fakeregfile_64x64
+     - ``wen_in``: word ``waddr_in`` takes ``wdata_in`` where ``wmask_in`` is 1.
+       ``ren_in``: ``rdata_out`` takes word ``raddr_in`` (the old word if the
+       same word is written at that edge). Otherwise ``rdata_out`` holds.
+   * - fakeram_256x64
+     - ``ce_in`` and ``we_in``: word ``addr_in`` takes ``wd_in`` and
+       ``rd_out`` holds. ``ce_in`` alone: ``rd_out`` takes word ``addr_in``.
+       Otherwise ``rd_out`` holds.
+
+Both clock pins of a register file are tied to the core clock.
+
+Datapath and pipeline
+---------------------
+
+A beat is captured in the ingress port buffer at the end of cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - beat into the two-entry port buffer
+   * - 1
+     - lookup
+     - tag against 2E contexts; sequence check; owed counts; coefficient address
+       {matrix, f[3:1]} to coef_ram; beat into a staging entry of its engine
+   * - 2
+     - coefficients
+     - four bytes of the macro word picked by f[0] into the staging entry
+   * - 3 to 6
+     - word link
+     - word j of the head staging entry, with its coefficients, through a mux
+       and across the north channel into the engine's input register
+   * - 4 to 7
+     - multiply and read
+     - word times four coefficients into the product register; each bank's read
+       address to the macro
+   * - 5 to 8
+     - accumulate
+     - read data XOR product (or the product alone on a first touch) written back
+
+The budget has no spare cycle, so no stage may be added on this path. A
+staging entry is busy from the end of cycle 1 to the end of cycle 6, five
+cycles, while each engine must take a beat every four cycles at full rate.
+Each engine therefore has two staging entries, used in turn.
+
+In the engine, the four products of word ``w = 4b + j`` go to rows ``p = 0 to
+3``, and row ``p`` is kept in bank ``(j + p) mod 4`` at address ``{slot, p, b}``.
+Every word cycle thus reads each bank once and writes each bank once. A word
+address comes back only with the same lane and beat of another fragment, four
+or more cycles later, while its read-modify-write takes two cycles, so no
+forwarding is needed. The bench asserts that no bank reads an address whose
+write is pending.
+
+Touched bits. Each engine keeps one bit for each slot and beat (32). A word
+whose bit is clear is written without a read, so the first fragment to reach
+an offset frees the read port for four cycles. The bit is set by lane 3 of
+that beat, so all four lanes see the same value.
+
+Drain. A drain read takes all four banks at ``{slot, p, b}`` and gives the
+whole egress beat of row ``p``; bank ``i`` holds lane ``(i - p) mod 4``, and the
+engine turns the lanes back into order before its output register. The engine
+serves a drain request in a cycle whose input register needs no read, and
+never while a word of the same slot is in its input or accumulate stage. A
+request that has waited 16 cycles raises ``word_hold``.
+
+Read-port budget. At k = 16, m = 4 an engine spends 1,024 cycles on a stripe
+and needs 960 accumulate reads and 64 drain reads, so every read cycle is
+used. A drain must fall in the 64 read-free cycles of fragment 0 of the
+engine's next stripe. The arbiter spaces grants by ``16 m`` cycles so that the
+engines finish a drain's length apart.
+
+Merge. The merge unit drains the oldest job that has not been drained, once
+its context owes no beats and none of its beats sits in a staging entry. It
+issues one request a cycle against free places in the eight-beat egress
+buffer (buffer level plus outstanding requests below eight). Requests go to
+one engine at a time; before moving to another engine it waits for all
+answers. Answers are ORed over the engines into the gather register and
+written into the egress buffer with their tag, row, beat and last flag. The
+loop from request to buffer is five cycles, shorter than the buffer.
+
+Internal interfaces
+-------------------
+
+Every unit has ``clk`` and a synchronous active-low ``rst_n`` from the reset
+pipeline. Vectors over engines or contexts are packed, engine 0 or context 0
+in the low bits.
+
+desc_port to desc_queue (one set for each class ``q``, 0 encode, 1 reconstruction):
+``push_valid[q]``, ``push_data[63:0]``, ``queue_full[q]`` (registered: no room for
+a push in this cycle). desc_port to apb_bridge: ``desc_error_pulse``.
+
+desc_queue to credit_arbiter: ``head_valid``, ``head_data[63:0]`` (registered),
+``pop``; ``level[6:0]`` to apb_bridge.
+
+credit_arbiter to context_table: ``grant_valid``, ``grant_context[3:0]``,
+``grant_data[63:0]`` (the descriptor), registered in the arbiter. Back from
+context_table, registered: ``context_busy[2E-1:0]``, ``context_tags[8*2E-1:0]``,
+``encode_owed[11:0]``, ``recon_owed[11:0]``. From apb_bridge:
+``recon_owed_limit[11:0]``.
+
+context_table to ingress_unit and merge_unit: the context state, registered
+(valid, tag, class, matrix, k, m, job id, owed count, next-beat counts, error
+flag). ingress_unit updates the next-beat count, owed count and error flag of
+the context it matched, through ``beat_valid``, ``beat_context``,
+``beat_fragment``, ``beat_accepted``. context_table drives the credit to the
+ingress port register.
+
+ingress_unit to coef_store: ``lookup_valid``, ``lookup_addr[7:0]``, and next
+cycle ``lookup_data[63:0]``. coef_store gives ``lookup_stall`` (registered): the
+APB side owns the macro in this cycle and the lookup must wait.
+
+ingress_unit to merge_unit: ``staged_context_busy[2E-1:0]``: a staging entry
+holds a beat of that context. ingress_unit to apb_bridge: ``drop_pulse``.
+
+merge_unit to context_table: ``release_valid``, ``release_context[3:0]``.
+context_table to merge_unit: ``grant`` events for the job-order list.
+
+apb_bridge to coef_store: ``coef_req`` (level until ``coef_done``),
+``coef_write``, ``coef_index[8:0]`` ({matrix, fragment}), ``coef_wdata[31:0]``;
+back ``coef_done`` (pulse) and ``coef_rdata[31:0]``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - port
+     - func
+     - shift
+   * - core_clk
+     - clk
+     - 0.943 ns
+     - 10 ns
+   * - apb_clk
+     - apb_pclk
+     - 5.0 ns, asynchronous to core_clk
+     - 10 ns
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1. Each reset is synchronized
+in its own domain by ``reset_sync``: two flops with an asynchronous clear,
+bypassed by ``scan_mode``, followed by two plain flops. Only the first two have
+an asynchronous clear. The plain flops keep the asynchronous edge of the
+reset away from every other register and clock-gate enable, so a reset that
+falls close to a clock edge cannot catch half of a memory write. Every other
+register resets synchronously, because no ASAP7 scan flop has an asynchronous
+reset. The engines get the core reset through one more register in the hub
+and their own input register.
+
+Clock gates (``clock_gate``, test enable from ``scan_en``) cover each engine's
+datapath registers and each context's state. The synchronous reset is ORed
+into every gate's enable, so a gated register is cleared by reset.
+
+APB bridge. The APB half captures the access and toggles a request flag. The
+core half sees the synchronized toggle, performs the access, stores read
+data and error in held registers and toggles an acknowledge flag. The APB
+half sees the synchronized acknowledge, raises ``PREADY`` and takes the held
+data, which has been stable for two synchronizer cycles. On leaving reset
+each half loads its toggle from its synchronized copy of the other's. The
+core's reset state is synchronized into the APB domain; an access meeting it
+ends with ``PSLVERR``.
+
+Minimum reset lengths. ``rst_n`` must stay low 32 core cycles: four for the
+synchronizer and its two plain flops, two to reach the engines, one for the
+clock gates' latch, and enough for the APB half to see the core reset (two
+APB cycles, 10 ns, plus one for an access in progress). ``apb_presetn`` must
+stay low 8 APB cycles, which covers its synchronizer and a core access that
+completes meanwhile, so the acknowledge toggle has settled when the APB half
+reloads its request toggle.
+
+Scan. Full scan with mux-scan flops, one chain set per clock domain, at most
+about 600 flops a chain. Each engine stitches two chains behind its own
+``scan_in`` and ``scan_out``. The RTL declares the scan ports and ties the outputs
+low; chains are stitched after placement.
