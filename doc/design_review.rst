@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and who worked concrete cases through it.
+A second reading of the plan added cases S1 to S5. Each row gives the
+failing case, its severity, what was done, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At k = 16, m = 4 every bank read cycle of an engine is used. Engines
+       that finish together drain one after another in job order, and all
+       but the first stall, for about 27 bytes per cycle.
+     - high
+     - Engines are granted round-robin and grants are spaced by 16 m cycles,
+       so each drain meets the read-free cycles of its own engine. The
+       ingress protocol is part of the interface specification. The bar is
+       32.0 bytes per cycle in the steady state.
+     - ``workload`` (FIGURE ingress_bytes_per_cycle), ``lockstep``,
+       ``interleaved``
+   * - R2
+     - Egress back-pressure during a drain loses parity beats behind a
+       one-beat output register, and the stripe still completes clean.
+     - high
+     - Eight-beat egress buffer, deeper than the five-cycle loop from
+       request to buffer. A drain request is issued only against a free
+       place.
+     - ``backpressure``
+   * - R3
+     - Beats for one engine back to back, then a beat for another: with one
+       port register and a registered ready, the third beat has nowhere to
+       go.
+     - high
+     - Two-entry port buffer, with ``ing_tready`` from its fill level.
+     - ``backpressure``
+   * - R4
+     - A reset in mid-traffic does not reach registers behind a closed clock
+       gate. A context stays busy and stale touched bits add onto old parity.
+     - high
+     - The synchronous reset is ORed into every gate enable. The gate's latch
+       cycle counts in the minimum reset length.
+     - ``reset_core``, four-state reset simulation
+   * - R5
+     - A reset of one clock domain alone replays the last APB access or
+       acknowledges the next one early.
+     - high
+     - Each half of the bridge loads its toggle from its synchronized copy
+       of the other's when leaving reset. An access that meets a core reset
+       ends with PSLVERR, and a write in it may have taken effect.
+     - ``reset_apb``
+   * - R6
+     - A beat dropped as malformed leaves its stripe owing a beat. Job-order
+       drain then stops every later stripe until reset.
+     - high
+     - Every beat that matches a context counts against its owed beats,
+       used or not, and a dropped beat sets the stripe's error flag.
+     - ``errors``
+   * - R7
+     - A fragment restarted halfway is taken as a continuation, its beats
+       cancel, and the stripe completes early with wrong parity and good
+       status.
+     - medium
+     - A next-beat count for each fragment. It counts to 16, so a whole
+       fragment sent twice is also caught.
+     - ``errors``
+   * - R8
+     - The DMA cannot tell engines apart and sends a second stripe to a busy
+       engine, halving the stream.
+     - medium
+     - ``ing_credit_engine`` returns the engine with each credit. The ingress
+       protocol keeps one stripe in flight per engine.
+     - ``workload``
+   * - R9
+     - A 32-bit APB write of one half of a coefficient word would clear the
+       other half, and the kit's model of the macro ORs writes.
+     - medium
+     - Read-modify-write of the 64-bit word for every 32-bit write (see S1),
+       APB priority on the macro for those cycles, and the project's own
+       model of the macro.
+     - ``coef``
+   * - R10
+     - West of the hub the top can run horizontal wires only in the
+       channels, and a broadcast ingress bus, the drain bus and the west
+       column's wires need more tracks than two channels give.
+     - medium
+     - One 64-bit word link per engine, queues and arbiter in the west
+       column, channel heights derived from their wire counts.
+     - top global route and congestion map (not run yet)
+   * - R11
+     - The last word of a beat lands at the end of cycle 8, so the 9-cycle
+       budget has no spare cycle.
+     - low
+     - None needed. No stage may be added on the path.
+     - ``latency`` (FIGURE beat_latency_cycles)
+   * - S1
+     - For k = 3, fragment 2's set is a low half that would wait in a holding
+       register for a high half that never comes, and an update of fragment
+       1 alone would write a stale low half.
+     - high
+     - The holding register is removed. Every 32-bit write reads the word,
+       replaces its half and writes it back before the access completes.
+     - ``coef``
+   * - S2
+     - Two jobs with one stripe tag hold contexts together, and the tag
+       lookup cannot tell their beats apart.
+     - high
+     - A queue head whose tag is held by a context is not granted. The other
+       queue's head may go.
+     - ``errors``
+   * - S3
+     - A single staging register per engine is busy for five cycles, which
+       limits the block to 25.6 bytes per cycle. With fragments sent offset
+       by offset, free read cycles are spread thin and drains stall.
+     - high
+     - Two staging entries per engine. The interleaved order is measured
+       against the same bar and is listed open while it misses.
+     - ``workload``, ``interleaved``
+   * - S4
+     - The reset synchronizer's asynchronous assertion reaches synchronous
+       registers and gate enables mid-cycle, so half of a memory write can
+       take effect.
+     - medium
+     - Two plain flops follow the synchronizer, and only they drive the
+       synchronous resets.
+     - structure of ``reset_sync``, crossings check
+   * - S5
+     - A beat after a stripe owes nothing is counted and accumulated, wraps
+       the owed counts and can touch a context being released.
+     - medium
+     - A context that owes nothing is treated as absent: the beat is
+       dropped, counted in DROP_COUNT, and the owed counts stay.
+     - ``errors``
