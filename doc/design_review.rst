@@ -48,7 +48,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - high
      - The synchronous reset is ORed into every gate enable. The gate's latch
        cycle counts in the minimum reset length.
-     - ``reset_core``, four-state reset simulation
+     - ``core_reset``, four-state reset simulation
    * - R5
      - A reset of one clock domain alone replays the last APB access or
        acknowledges the next one early.
@@ -56,7 +56,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Each half of the bridge loads its toggle from its synchronized copy
        of the other's when leaving reset. An access that meets a core reset
        ends with PSLVERR, and a write in it may have taken effect.
-     - ``reset_apb``
+     - ``apb_reset``
    * - R6
      - A beat dropped as malformed leaves its stripe owing a beat. Job-order
        drain then stops every later stripe until reset.
@@ -86,7 +86,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Read-modify-write of the 64-bit word for every 32-bit write (see S1),
        APB priority on the macro for those cycles, and the project's own
        model of the macro.
-     - ``coef``
+     - ``coefficients``
    * - R10
      - West of the hub the top can run horizontal wires only in the
        channels, and a broadcast ingress bus, the drain bus and the west
@@ -108,7 +108,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - high
      - The holding register is removed. Every 32-bit write reads the word,
        replaces its half and writes it back before the access completes.
-     - ``coef``
+     - ``coefficients``
    * - S2
      - Two jobs with one stripe tag hold contexts together, and the tag
        lookup cannot tell their beats apart.

@@ -312,6 +312,10 @@ beat. After the last beat has been accepted, the completion is presented:
    * - 31:26
      - 0
 
+When a stripe completes with its error flag set, its parity data is not
+defined, because an offset that no accepted beat reached still holds the
+content of an earlier stripe.
+
 Completions come in grant order. When the completion has been accepted, the
 context is released: its touched bits and counts are cleared and it can be
 granted again from the next cycle. Releases happen one at a time, so two
