@@ -419,11 +419,15 @@ domain alone clears that domain's logic only.
 While ``rst_n`` is low, and for up to 8 cycles after it rises, ``ing_tready``,
 ``desc_ready``, ``egr_tvalid``, ``cpl_valid`` and ``ing_credit_valid`` are 0
 from the fourth cycle of the reset on. Transfers offered in that time are not
-taken. ``apb_pready`` is 0 while ``apb_presetn`` is low.
+taken. ``apb_pready`` is 0 from the fourth ``apb_pclk`` cycle of an APB reset
+until it ends.
 
 An APB access made while the core is in reset, or that meets a core reset,
-ends with ``PSLVERR``. A write that meets a core reset may or may not have
-taken effect. After either reset ends, the next access completes normally:
+ends with ``PSLVERR``. The exception is an access whose result had already
+reached the APB half, less than three ``apb_pclk`` cycles before it
+completes: it ends normally. A write that meets a core reset may or may not
+have taken effect. A normal register access takes about ten ``apb_pclk``
+cycles from its setup phase to ``PREADY``, and a coefficient write one more. After either reset ends, the next access completes normally:
 each half of the bridge loads its handshake toggle from its synchronized copy
 of the other half's, so no access is replayed or acknowledged early.
 

@@ -1,0 +1,90 @@
+// Descriptor port buffer with reserved-bit check and routing by class.
+module desc_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  input  logic [63:0] desc_data,
+  output logic [1:0]  push_valid,
+  output logic [63:0] push_data,
+  input  logic [1:0]  queue_full,
+  output logic        desc_error_pulse
+);
+
+  // PORT BUFFER
+
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        next_valid;                // second entry, behind the head
+  logic [63:0] next_data;
+
+  logic accept;
+  logic head_reserved;
+  logic head_class;
+  logic head_leaves;
+
+  assign accept = desc_valid & desc_ready;
+  assign head_reserved = |head_data[63:36];
+  assign head_class = head_data[35];
+  assign head_leaves = head_valid & (head_reserved | !queue_full[head_class]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (head_leaves) begin
+      head_valid <= next_valid | accept;
+      next_valid <= next_valid & accept;
+    end else begin
+      head_valid <= head_valid | accept;
+      next_valid <= next_valid | (head_valid & accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else if (head_leaves && next_valid) begin
+      head_data <= next_data;
+    end else if ((head_leaves || !head_valid) && accept) begin
+      head_data <= desc_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_data <= '0;
+    end else if (accept && (head_leaves ? next_valid : head_valid)) begin
+      next_data <= desc_data;
+    end
+  end
+
+  // Ready is set for the next cycle while at most one entry will be held, so
+  // a descriptor taken then always has a free entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_ready <= 1'b0;
+    end else if (head_leaves) begin
+      desc_ready <= !(next_valid & accept);
+    end else begin
+      desc_ready <= !(head_valid & (next_valid | accept));
+    end
+  end
+
+  // PUSH INTO THE QUEUES
+
+  assign push_data = head_data;
+  assign push_valid[0] = head_valid & !head_reserved & !head_class & !queue_full[0];
+  assign push_valid[1] = head_valid & !head_reserved & head_class & !queue_full[1];
+
+  // RESERVED-BIT DROP
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_error_pulse <= 1'b0;
+    end else begin
+      desc_error_pulse <= head_valid & head_reserved;
+    end
+  end
+
+endmodule
