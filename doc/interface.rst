@@ -285,7 +285,11 @@ its parity banks for draining, and is measured separately.
 
 A beat that meets no contention reaches its partial-parity banks within
 9 cycles of the ingress port: the last word of a beat captured at the port
-at the end of cycle 0 is written to its bank at the end of cycle 8.
+at the end of cycle 0 is written to its bank at the end of cycle 8. With no
+contention, the first parity beat of a stripe is presented on egress 14
+cycles after its last ingress beat is captured. The last 5 of these are the
+drain path: drain read, engine output register, gather register, egress
+buffer and egress port register.
 
 Egress and completions
 ----------------------
@@ -424,7 +428,7 @@ until it ends.
 
 An APB access made while the core is in reset, or that meets a core reset,
 ends with ``PSLVERR``. The exception is an access whose result had already
-reached the APB half, less than three ``apb_pclk`` cycles before it
+reached the APB half, less than four ``apb_pclk`` cycles before it
 completes: it ends normally. A write that meets a core reset may or may not
 have taken effect. A normal register access takes about ten ``apb_pclk``
 cycles from its setup phase to ``PREADY``, and a coefficient write one more. After either reset ends, the next access completes normally:

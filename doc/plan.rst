@@ -202,6 +202,56 @@ apb_bridge to coef_store: ``coef_req`` (level until ``coef_done``),
 ``coef_write``, ``coef_index[8:0]`` ({matrix, fragment}), ``coef_wdata[31:0]``;
 back ``coef_done`` (pulse) and ``coef_rdata[31:0]``.
 
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The engine is closed alone against budgets at its ports. Each budget is the
+part of the 0.943 ns cycle that is spent outside the engine, between a
+register in the hub and the engine's pin, counted against the mean clock
+arrival. The engine keeps the rest for its own edge registers, so that both
+levels close when each keeps within its share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - budget (func)
+     - spent outside the engine
+   * - ``word_*``
+     - in
+     - 700 ps
+     - clock to output of a hub staging register, the select of one of two
+       staging entries and one of four words, and up to 150 um of north
+       channel with its repeaters
+   * - ``rst_n``, ``drain_req_*``, ``drain_release_*``
+     - in
+     - 350 ps
+     - clock to output of a hub register and up to 150 um of channel, no logic
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 350 ps
+     - as for the hub registers
+   * - ``word_hold``, ``drain_valid``, ``drain_data``
+     - out
+     - 450 ps
+     - up to 150 um of channel, the OR of the four engines' drain outputs and
+       the setup of the hub's gather register
+   * - ``scan_out``
+     - out
+     - 350 ps
+     - as for the hub registers
+
+The word link is the late one because the select sits between the staging
+register and the channel. At the slow corner the select takes about 330 ps
+with its fanout buffers and the channel about 200 ps, which with clock to
+output comes to about 700 ps. The engine then has 215 ps to take a word into
+its input register, which stands at its north edge. The drain requests and
+the reset leave hub registers with no logic before the channel, and the
+drain data and ``word_hold`` leave engine registers, so their budgets leave
+the engine more than 400 ps. Every port has 4 ns in shift mode, and every
+minimum delay is 0.
+
 Clocks, resets and modes
 ------------------------
 
@@ -256,3 +306,111 @@ Scan. Full scan with mux-scan flops, one chain set per clock domain, at most
 about 600 flops a chain. Each engine stitches two chains behind its own
 ``scan_in`` and ``scan_out``. The RTL declares the scan ports and ties the outputs
 low; chains are stitched after placement.
+
+Floorplan
+---------
+
+The block is a strip of 331.56 by 83.70 um (core 330.48 by 82.62 um, with
+0.54 um on every side). From west to east it holds the west column, two
+engines, the hub and two more engines. The engines stand in a band across
+the middle, between a north channel for the word links and a south channel
+for the drain side.
+
+Outline. The core is sized from the synthesized area at 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - top level's own cells (28,590)
+     - 4,371
+   * - engine cells, 4 x 7,997
+     - 4,124
+   * - 16 fakeregfile_128x64
+     - 4,494
+   * - 2 fakeregfile_64x64
+     - 468
+   * - 1 fakeram_256x64
+     - 702
+   * - total
+     - 14,160
+
+At 52% this asks for 27,231 um2, which as a 4:1 core is 330 by 82.5 um. We
+round to 6,120 sites by 306 rows, 27,304 um2 (51.9%).
+
+Channels. We count the wires that cross the inner west engine in the top's
+RTL: the outer engine's word link with ``word_hold`` (105), its drain side
+with requests and releases (267), and the 242 wires from the west column to
+the hub, 614 in all. At no more than 75% of the M4 (0.048 um) and M6
+(0.064 um) tracks, a channel carries 27.3 wires per um of height, so the two
+channels need 22.5 um together. Each is 11.34 um (42 rows), which leaves
+59.94 um for the engine band.
+
+Engine outline. The engine is as tall as the band and as wide as 62%
+utilization asks. Its synthesized cells (1,031 um2), their scan flops
+(57 um2) and its four banks (1,124 um2) make 2,212 um2, so its core is
+61.776 by 57.78 um (3,569 um2) inside an outline of 62.856 by 59.94 um. That
+is 60.4% at synthesis and 62.0% with scan.
+
+Engine layout. The banks stand in one row 7.56 um above the engine's core
+edge. A bank has its pins on its west edge in R0 and on its east edge in MY,
+so each half of the engine holds a pair that faces a 14.16 um logic column
+(bank 0 MY and bank 1 R0 in the west half, bank 2 MY and bank 3 R0 in the
+east), and banks 1 and 2 stand back to back. The input register and the
+multipliers sit in the 17.7 um band north of the row, under the word-link
+pins, and the drain register in the band south of it, over the drain pins.
+Every macro keeps a 0.54 um halo, and a further 1.08 um strip beside each
+bank's pin edge is kept free by a soft blockage for the hold buffers of the
+B0 change. The word link, clock, reset and scan pins are on the north edge and
+the drain pins on the south edge, all on M5. The engine routes signals on M2
+to M6.
+
+West column and hub. The west column is 22.68 um wide. It holds the
+descriptor and APB port registers, the queues' logic and the APB bridge
+(about 525 um2 of cells), and the two queue memories in a column on its east
+side, in R0 so that their pins face the logic. The hub takes the remaining
+56.38 um. Its logic (about 4,080 um2, mostly the ingress staging entries and
+the egress buffer) is more than the column holds at this utilization, so the
+placer spreads it into both channels beside the hub, which also brings the
+staging registers toward the word links. The coefficient memory stands in
+the middle of the hub in R0.
+
+Engine copies. Engines 0 and 1 stand west of the hub in R0 and engines 2 and
+3 east of it in MY, so that every engine's pins stay on its north and south
+edges. Adjacent engines abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+     - layer
+   * - ``clk``, ``rst_n``, ``ing_*``
+     - north
+     - 149 to 205 um, over the hub
+     - M5
+   * - ``egr_*``, ``cpl_*``
+     - south
+     - 149 to 205 um, under the hub
+     - M5
+   * - ``desc_*``, ``apb_*``, ``scan_*``
+     - west
+     - 2 to 82 um
+     - M4
+
+Power grid. The engine has M1 and M2 rails, M5 straps (0.12 um wide, a pair
+every 4.32 um) and M6 straps (0.288 um, a pair every 5.4 um), which are its
+supply pins. The banks' M4 rails join the M5 straps that pass over them. The
+top has M1 and M2 rails and M5 straps (0.12 um, a pair every 5.4 um) where
+its own cells stand, and M8 and M9 straps (1.2 um, a pair every 12.96 um)
+over everything, with the M9 straps as its supply pins. The engines' M6 pins
+join the M9 straps, and the M5 straps the M8 straps, through stacked vias
+with a cut pitch of 0.114 um, which keeps the V6 and V8 cuts apart. The top
+routes signals on M2 to M7.
+
+After placement the engine is at 64.8% utilization and the top, counting
+each engine by its placed content, at 58.7%. Counted with every engine's
+whole outline, as sign-off counts a hardened block, the top is at 80%.
+

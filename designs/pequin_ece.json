@@ -1,0 +1,92 @@
+{
+ "top": "pequin_ece",
+ "files": [
+  "rtl/reset_sync.sv",
+  "rtl/sync_cell.sv",
+  "rtl/clock_gate.sv",
+  "rtl/bank_ram.sv",
+  "rtl/queue_ram.sv",
+  "rtl/coef_ram.sv",
+  "rtl/gf_engine.sv",
+  "rtl/desc_port.sv",
+  "rtl/desc_queue.sv",
+  "rtl/credit_arbiter.sv",
+  "rtl/context_table.sv",
+  "rtl/coef_store.sv",
+  "rtl/ingress_unit.sv",
+  "rtl/merge_unit.sv",
+  "rtl/apb_bridge.sv",
+  "rtl/pequin_ece.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.943,
+   "target_ns": 0.943
+  },
+  {
+   "port": "apb_pclk",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "apb_presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "pequin_ece_tb",
+  "files": [
+   "tb/pequin_ece_tb_pkg.sv",
+   "tb/pequin_ece_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=normal +seed=1",
+   "+test=workload +seed=2",
+   "+test=lockstep +seed=3",
+   "+test=interleaved +seed=4",
+   "+test=latency +seed=5",
+   "+test=backpressure +seed=6",
+   "+test=errors +seed=7",
+   "+test=coefficients +seed=8",
+   "+test=core_reset +seed=9",
+   "+test=apb_reset +seed=10",
+   "+test=priority +seed=11"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/block.py",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeregfile_64x64",
+  "fakeram_256x64",
+  "gf_engine"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/settings/pequin_ece.tcl",
+  "sdc": [
+   "flow/constraints/pequin_ece.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_ingress_bytes_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

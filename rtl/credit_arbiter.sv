@@ -1,0 +1,95 @@
+// Grants a free engine context to the head of the encode or reconstruction queue.
+module credit_arbiter #(
+  parameter int NUM_ENGINES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic [1:0]                  head_valid,         // class 0 encode, 1 reconstruction
+  input  logic [127:0]                head_data,
+  output logic [1:0]                  pop,
+
+  input  logic [2*NUM_ENGINES-1:0]    context_busy,
+  input  logic [8*2*NUM_ENGINES-1:0]  context_tags,
+  input  logic [11:0]                 encode_owed,
+  input  logic [11:0]                 recon_owed,
+  input  logic [11:0]                 recon_owed_limit,
+
+  output logic                        grant_valid,
+  output logic [3:0]                  grant_context,
+  output logic [63:0]                 grant_data
+);
+
+  localparam int CONTEXTS = 2 * NUM_ENGINES;
+
+  logic [2:0] next_engine;
+  logic [5:0] spacing;                  // cycles left before the next grant
+
+  // DUPLICATE TAGS
+
+  logic [1:0] duplicate;
+  logic [1:0] eligible;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      duplicate[q] = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        duplicate[q] = duplicate[q] | (context_busy[c] & (context_tags[8*c +: 8] == head_data[64*q +: 8]));
+      end
+    end
+  end
+
+  assign eligible = head_valid & ~duplicate;
+
+  // CLASS CHOICE
+
+  // Priority looks at the reconstruction count alone.
+  logic unused_encode_owed;
+  logic recon_first;
+  logic choose_recon;
+
+  assign unused_encode_owed = ^encode_owed;
+  assign recon_first = (recon_owed <= recon_owed_limit);
+  assign choose_recon = eligible[1] & (recon_first | !eligible[0]);
+
+  // ENGINE AND SLOT
+
+  logic [1:0] engine_busy;
+  logic       engine_free;
+  logic       free_slot;
+
+  assign engine_busy = context_busy[2*next_engine +: 2];
+  assign engine_free = !(engine_busy[0] & engine_busy[1]);
+  assign free_slot = engine_busy[0];
+
+  // DECISION
+
+  logic        grant_now;
+  logic [63:0] chosen_data;
+
+  assign grant_now = (spacing == 6'd0) & engine_free & (eligible != 2'b00);
+  assign chosen_data = choose_recon ? head_data[127:64] : head_data[63:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_context <= 4'd0;
+      grant_data <= 64'd0;
+      pop <= 2'b00;
+      next_engine <= 3'd0;
+      spacing <= 6'd0;
+    end else begin
+      grant_valid <= grant_now;
+      pop <= grant_now ? {choose_recon, !choose_recon} : 2'b00;
+      if (grant_now) begin
+        grant_context <= {next_engine, free_slot};
+        grant_data <= chosen_data;
+        next_engine <= (next_engine == 3'(NUM_ENGINES - 1)) ? 3'd0 : next_engine + 3'd1;
+        spacing <= {chosen_data[34:33], 4'hF};
+      end else if (spacing != 6'd0) begin
+        spacing <= spacing - 6'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,370 @@
+// Job-order drain of finished stripes onto egress, with completions and context release.
+module merge_unit #(
+  parameter int NUM_ENGINES = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          credit_valid,
+  input  logic [3:0]                    credit_context,
+
+  input  logic [2*NUM_ENGINES-1:0]      context_owes,
+  input  logic [8*2*NUM_ENGINES-1:0]    context_tags,
+  input  logic [16*2*NUM_ENGINES-1:0]   context_job,
+  input  logic [2*2*NUM_ENGINES-1:0]    context_last_row,   // m - 1
+  input  logic [2*NUM_ENGINES-1:0]      context_class,
+  input  logic [2*NUM_ENGINES-1:0]      context_error,
+  input  logic [2*NUM_ENGINES-1:0]      staged_context_busy,
+
+  output logic [NUM_ENGINES-1:0]        drain_req_valid,
+  output logic [NUM_ENGINES-1:0]        drain_req_context,
+  output logic [2*NUM_ENGINES-1:0]      drain_req_row,
+  output logic [4*NUM_ENGINES-1:0]      drain_req_beat,
+  output logic [NUM_ENGINES-1:0]        drain_release_valid,
+  output logic [NUM_ENGINES-1:0]        drain_release_context,
+  input  logic [NUM_ENGINES-1:0]        drain_valid,
+  input  logic [256*NUM_ENGINES-1:0]    drain_data,
+
+  output logic                          egr_tvalid,
+  input  logic                          egr_tready,
+  output logic [255:0]                  egr_tdata,
+  output logic [13:0]                   egr_tuser,
+  output logic                          egr_tlast,
+
+  output logic                          cpl_valid,
+  input  logic                          cpl_ready,
+  output logic [31:0]                   cpl_data,
+
+  output logic                          release_valid,
+  output logic [3:0]                    release_context
+);
+
+  localparam int CONTEXTS = 2 * NUM_ENGINES;
+  localparam int POINTER_BITS = $clog2(CONTEXTS);
+  localparam int COUNT_BITS = $clog2(CONTEXTS + 1);
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS);
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(CONTEXTS - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // JOB-ORDER LIST
+
+  // Jobs enter in grant order. An entry is reused only after its context has
+  // been released, so the list never overflows.
+  logic [CONTEXT_BITS-1:0] job_list [CONTEXTS];
+  logic [POINTER_BITS-1:0] job_tail;
+  logic [3:0]              unused_credit_context;
+
+  assign unused_credit_context = credit_context;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        job_list[j] <= '0;
+      end
+      job_tail <= '0;
+    end else if (credit_valid) begin
+      job_list[job_tail] <= credit_context[CONTEXT_BITS-1:0];
+      job_tail <= advance(job_tail);
+    end
+  end
+
+  // DRAIN START
+
+  logic [POINTER_BITS-1:0] drain_pointer;
+  logic [COUNT_BITS-1:0]   undrained;
+  logic                    drain_active;
+  logic [CONTEXT_BITS-1:0] drain_context;
+  logic [1:0]              drain_last_row;
+  logic [1:0]              drain_row;
+  logic [3:0]              drain_beat;
+  logic [3:0]              answers_pending;
+  logic [3:0]              reserved;   // egress buffer level plus requests not yet written
+  logic [CONTEXT_BITS-1:0] candidate;
+  logic                    same_engine;
+  logic                    drain_start;
+  logic                    issue;
+  logic                    issue_last;
+  logic [CONTEXT_BITS-1:0] request_source;
+  logic [1:0]              request_source_row;
+  logic [3:0]              request_source_beat;
+
+  assign candidate = job_list[drain_pointer];
+  assign same_engine = (candidate[CONTEXT_BITS-1:1] == drain_context[CONTEXT_BITS-1:1]);
+
+  // A stripe drains once its owed beats are in, none waits in a staging
+  // entry, and any other engine has answered every request.
+  assign drain_start = (undrained != '0) & !drain_active
+                     & !context_owes[candidate] & !staged_context_busy[candidate]
+                     & (same_engine | (answers_pending == 4'd0));
+
+  // The first request goes out in the start cycle. The drain has to fit the
+  // read-free cycles of the engine's next stripe, which begin as the last
+  // beat leaves staging.
+  assign issue = (drain_active | drain_start) & !reserved[3];
+  assign issue_last = drain_active & (drain_row == drain_last_row) & (drain_beat == 4'd15);
+  assign request_source = drain_active ? drain_context : candidate;
+  assign request_source_row = drain_active ? drain_row : 2'd0;
+  assign request_source_beat = drain_active ? drain_beat : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pointer <= '0;
+      undrained <= '0;
+      drain_active <= 1'b0;
+      drain_context <= '0;
+      drain_last_row <= 2'd0;
+      drain_row <= 2'd0;
+      drain_beat <= 4'd0;
+    end else begin
+      undrained <= undrained + COUNT_BITS'(credit_valid) - COUNT_BITS'(drain_start);
+      if (drain_start) begin
+        drain_pointer <= advance(drain_pointer);
+        drain_active <= 1'b1;
+        drain_context <= candidate;
+        drain_last_row <= context_last_row[2*candidate +: 2];
+        drain_row <= 2'd0;
+        drain_beat <= 4'(issue);
+      end else if (issue) begin
+        drain_beat <= drain_beat + 4'd1;
+        if (drain_beat == 4'd15) begin
+          drain_row <= drain_row + 2'd1;
+        end
+        if (issue_last) begin
+          drain_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // DRAIN REQUESTS
+
+  logic       request_context;
+  logic [1:0] request_row;
+  logic [3:0] request_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_req_valid <= '0;
+      request_context <= 1'b0;
+      request_row <= 2'd0;
+      request_beat <= 4'd0;
+    end else begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        drain_req_valid[e] <= issue & (request_source[CONTEXT_BITS-1:1] == (CONTEXT_BITS-1)'(e));
+      end
+      if (issue) begin
+        request_context <= request_source[0];
+        request_row <= request_source_row;
+        request_beat <= request_source_beat;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      drain_req_context[e] = request_context;
+      drain_req_row[2*e +: 2] = request_row;
+      drain_req_beat[4*e +: 4] = request_beat;
+    end
+  end
+
+  // GATHER REGISTER
+
+  // One engine answers at a time, and an idle engine drives zero data.
+  logic         gather_valid;
+  logic [255:0] gather_data;
+  logic [255:0] gather_next;
+
+  always_comb begin
+    gather_next = 256'd0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      gather_next = gather_next | drain_data[256*e +: 256];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_valid <= 1'b0;
+      gather_data <= 256'd0;
+    end else begin
+      gather_valid <= (drain_valid != '0);
+      gather_data <= gather_next;
+    end
+  end
+
+  // An answer counts as in once it is on its way into the gather register,
+  // which no later answer of another engine can reach in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answers_pending <= 4'd0;
+    end else begin
+      answers_pending <= answers_pending + 4'(issue) - 4'(drain_valid != '0);
+    end
+  end
+
+  // ANSWER ORDER
+
+  // Answers come back in request order, so the walk repeats the request
+  // sequence to label each beat.
+  logic [POINTER_BITS-1:0] answer_pointer;
+  logic [1:0]              answer_row;
+  logic [3:0]              answer_beat;
+  logic [CONTEXT_BITS-1:0] answer_context;
+  logic [7:0]              answer_tag;
+  logic                    answer_last;
+
+  assign answer_context = job_list[answer_pointer];
+  assign answer_tag = context_tags[8*answer_context +: 8];
+  assign answer_last = (answer_row == context_last_row[2*answer_context +: 2]) & (answer_beat == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_pointer <= '0;
+      answer_row <= 2'd0;
+      answer_beat <= 4'd0;
+    end else if (gather_valid) begin
+      answer_beat <= answer_beat + 4'd1;
+      if (answer_last) begin
+        answer_row <= 2'd0;
+        answer_pointer <= advance(answer_pointer);
+      end else if (answer_beat == 4'd15) begin
+        answer_row <= answer_row + 2'd1;
+      end
+    end
+  end
+
+  // EGRESS BUFFER
+
+  logic [255:0] buffer_data [8];
+  logic [13:0]  buffer_user [8];
+  logic [7:0]   buffer_last;
+  logic [2:0]   buffer_write_pointer;
+  logic [2:0]   buffer_read_pointer;
+  logic [3:0]   buffer_level;
+  logic         output_load;
+  logic         buffer_pop;
+
+  // egr_tready reaches only the enables of the output register and the
+  // buffer's read side.
+  assign output_load = !egr_tvalid | egr_tready;
+  assign buffer_pop = output_load & (buffer_level != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        buffer_data[i] <= 256'd0;
+        buffer_user[i] <= 14'd0;
+      end
+      buffer_last <= 8'd0;
+      buffer_write_pointer <= 3'd0;
+      buffer_read_pointer <= 3'd0;
+      buffer_level <= 4'd0;
+    end else begin
+      if (gather_valid) begin
+        buffer_data[buffer_write_pointer] <= gather_data;
+        buffer_user[buffer_write_pointer] <= {answer_tag, answer_row, answer_beat};
+        buffer_last[buffer_write_pointer] <= answer_last;
+        buffer_write_pointer <= buffer_write_pointer + 3'd1;
+      end
+      if (buffer_pop) begin
+        buffer_read_pointer <= buffer_read_pointer + 3'd1;
+      end
+      buffer_level <= buffer_level + 4'(gather_valid) - 4'(buffer_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 4'd0;
+    end else begin
+      reserved <= reserved + 4'(issue) - 4'(buffer_pop);
+    end
+  end
+
+  // EGRESS OUTPUT REGISTER
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egr_tvalid <= 1'b0;
+      egr_tdata <= 256'd0;
+      egr_tuser <= 14'd0;
+      egr_tlast <= 1'b0;
+    end else begin
+      if (output_load) begin
+        egr_tvalid <= (buffer_level != 4'd0);
+      end
+      if (buffer_pop) begin
+        egr_tdata <= buffer_data[buffer_read_pointer];
+        egr_tuser <= buffer_user[buffer_read_pointer];
+        egr_tlast <= buffer_last[buffer_read_pointer];
+      end
+    end
+  end
+
+  // COMPLETIONS
+
+  logic                    stripe_sent;
+  logic [COUNT_BITS-1:0]   finished;
+  logic [POINTER_BITS-1:0] complete_pointer;
+  logic [CONTEXT_BITS-1:0] complete_context;
+  logic [CONTEXT_BITS-1:0] cpl_context;
+  logic                    cpl_load;
+  logic                    cpl_accepted;
+
+  assign complete_context = job_list[complete_pointer];
+  assign cpl_load = !cpl_valid & (finished != '0);
+  assign cpl_accepted = cpl_valid & cpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stripe_sent <= 1'b0;
+      finished <= '0;
+      complete_pointer <= '0;
+    end else begin
+      stripe_sent <= egr_tvalid & egr_tready & egr_tlast;
+      finished <= finished + COUNT_BITS'(stripe_sent) - COUNT_BITS'(cpl_load);
+      if (cpl_load) begin
+        complete_pointer <= advance(complete_pointer);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+      cpl_data <= 32'd0;
+      cpl_context <= '0;
+    end else begin
+      cpl_valid <= cpl_valid ? !cpl_ready : cpl_load;
+      if (cpl_load) begin
+        cpl_data <= {6'd0,
+                     context_class[complete_context],
+                     context_error[complete_context],
+                     context_tags[8*complete_context +: 8],
+                     context_job[16*complete_context +: 16]};
+        cpl_context <= complete_context;
+      end
+    end
+  end
+
+  // RELEASE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_context <= 4'd0;
+      drain_release_valid <= '0;
+      drain_release_context <= '0;
+    end else begin
+      release_valid <= cpl_accepted;
+      release_context <= 4'(cpl_context);
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        drain_release_valid[e] <= cpl_accepted & (cpl_context[CONTEXT_BITS-1:1] == (CONTEXT_BITS-1)'(e));
+        drain_release_context[e] <= cpl_context[0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+include = "signoff/gf_engine.limits.toml"
+design = "designs/gf_engine.json"
+
+[files]
+synth = "build/gf_engine/1_synth.v"
+odb = "build/gf_engine/6_final.odb"
+gds = "build/gf_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/gf_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/gf_engine.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# PORT BUDGETS
+# Derived in the design plan, section "Engine port budgets".
+[[timing.port]]
+name = "word_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and chains are stitched after it"
