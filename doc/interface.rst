@@ -224,7 +224,7 @@ Grant rules, all decided in one cycle from registered state:
   the engine after the previous grant's, and waits until that engine has a
   free context.
 - After a grant of a stripe with ``m`` parity rows, the next grant waits at
-  least ``16 * m`` cycles.
+  least ``16 * (m + 1)`` cycles.
 - A queue head whose stripe tag equals the tag of a context in use is not
   granted. The other queue's head may be granted meanwhile. Two jobs with
   one tag therefore never hold contexts together.
@@ -285,17 +285,19 @@ its parity banks for draining, and is measured separately.
 
 A beat that meets no contention reaches its partial-parity banks within
 9 cycles of the ingress port: the last word of a beat captured at the port
-at the end of cycle 0 is written to its bank at the end of cycle 8. With no
-contention, the first parity beat of a stripe is presented on egress 14
-cycles after its last ingress beat is captured. The last 5 of these are the
-drain path: drain read, engine output register, gather register, egress
-buffer and egress port register.
+at the end of cycle 0 is written to its bank at the end of cycle 8. The drain path
+from that write to the egress port is 5 cycles (drain read, engine output
+register, gather register, egress buffer, egress port register). So when the
+last beat that a stripe owes is at offset 0, which the drain reads first, the
+stripe's first parity beat is presented on egress 14 cycles after that beat
+is captured.
 
 Egress and completions
 ----------------------
 
-Stripes drain in grant order. A stripe drains once it owes no beats and its
-last beat has left the staging register. It gives ``16 * m`` beats in the
+Stripes drain in grant order. A stripe starts to drain once it owes no
+beats. A drain read of one beat offset waits while a beat of that stripe and
+offset is still on its way to the banks. It gives ``16 * m`` beats in the
 order row 0 beats 0 to 15, row 1 beats 0 to 15, and so on. ``egr_tuser``
 carries the tag, row and beat, and ``egr_tlast`` marks the stripe's last
 beat. After the last beat has been accepted, the completion is presented:
@@ -435,6 +437,17 @@ cycles from its setup phase to ``PREADY``, and a coefficient write one more. Aft
 each half of the bridge loads its handshake toggle from its synchronized copy
 of the other half's, so no access is replayed or acknowledged early.
 
+Test mode
+---------
+
+With ``scan_mode`` at 1 the reset synchronizers are bypassed: each reset pin
+drives its domain's synchronous reset directly. The block then works as in
+functional mode, except that a reset takes effect at the first clock edge
+that sees it low, and ends at the first edge that sees it high. A test mode
+reset must still last the minimum length given above. ``scan_en`` at 1 turns
+every register into its scan chain and opens every clock gate; the outputs
+and state are then those of the chains.
+
 Ports of gf_engine
 ------------------
 
@@ -535,7 +548,10 @@ Drain requests. The engine queues up to eight requests and answers each with
 one ``drain_valid`` beat, in request order. A request is served in a cycle in
 which the engine's accumulate pipeline reads no bank, and only once no word
 of that context remains in the engine's pipeline. When the oldest request has
-waited 16 cycles, ``word_hold`` rises until it is served. The top keeps at
+waited 16 cycles, ``word_hold`` rises until it is served. At the top level
+this bounds the drain: even with its engine saturated by beats of its other
+context, a stripe that is ready to drain, with egress and completions free,
+presents its first parity beat on egress within 40 cycles. The top keeps at
 most eight requests outstanding, and requests at one engine at a time, so
 the gathered ``drain_data`` of all engines can be ORed.
 

@@ -149,11 +149,16 @@ request that has waited 16 cycles raises ``word_hold``.
 Read-port budget. At k = 16, m = 4 an engine spends 1,024 cycles on a stripe
 and needs 960 accumulate reads and 64 drain reads, so every read cycle is
 used. A drain must fall in the 64 read-free cycles of fragment 0 of the
-engine's next stripe. The arbiter spaces grants by ``16 m`` cycles so that the
-engines finish a drain's length apart.
+engine's next stripe. The arbiter spaces grants by ``16 (m + 1)`` cycles so that the
+engines finish a drain's length apart, with 16 cycles to spare for the
+merge unit's change of engine.
 
 Merge. The merge unit drains the oldest job that has not been drained, once
-its context owes no beats and none of its beats sits in a staging entry. It
+its context owes no beats. The drain must meet the read-free cycles of fragment
+0 of the engine's next stripe, which follow the last beat directly, so it does
+not wait for the last beat to land. A request waits in the merge unit while a
+staging entry holds a beat of the same context and offset, and in the engine
+while such a word is in its input or product register. It
 issues one request a cycle against free places in the eight-beat egress
 buffer (buffer level plus outstanding requests below eight). Requests go to
 one engine at a time; before moving to another engine it waits for all
@@ -192,8 +197,9 @@ ingress_unit to coef_store: ``lookup_valid``, ``lookup_addr[7:0]``, and next
 cycle ``lookup_data[63:0]``. coef_store gives ``lookup_stall`` (registered): the
 APB side owns the macro in this cycle and the lookup must wait.
 
-ingress_unit to merge_unit: ``staged_context_busy[2E-1:0]``: a staging entry
-holds a beat of that context. ingress_unit to apb_bridge: ``drop_pulse``.
+ingress_unit to merge_unit: ``staged_valid``, ``staged_context`` and
+``staged_beat`` for each of the 2E staging entries (entry ``2e + i`` of engine
+``e``), so that a drain request can wait for a beat of its offset. ingress_unit to apb_bridge: ``drop_pulse``.
 
 merge_unit to context_table: ``release_valid``, ``release_context[3:0]``.
 context_table to merge_unit: ``grant`` events for the job-order list.

@@ -325,8 +325,9 @@ class PequinModel:
         self.contexts[index] = context
         self.job_order.append(context)
 
+        gap = BEATS * (self.last_grant_m + 1) if self.last_grant_m else 0
         credit = Credit(descriptor.tag, context.engine, descriptor.job_id,
-                        BEATS * self.last_grant_m, racy)
+                        gap, racy)
         self.credits.append(credit)
         self.last_grant_m = descriptor.m
         self.next_engine = (context.engine + 1) % self.engines

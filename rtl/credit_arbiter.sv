@@ -23,7 +23,31 @@ module credit_arbiter #(
   localparam int CONTEXTS = 2 * NUM_ENGINES;
 
   logic [2:0] next_engine;
-  logic [5:0] spacing;                  // cycles left before the next grant
+  logic [6:0] spacing;                  // cycles left before the next grant
+
+  // CONTEXT STATE COPY
+
+  // The context table sits in the hub, so its state is registered here
+  // before the decision. The copy lags by a cycle, which the grant spacing
+  // covers.
+  logic [CONTEXTS-1:0]   busy_seen;
+  logic [8*CONTEXTS-1:0] tags_seen;
+  logic                  recon_first;
+  logic                  unused_encode_owed;
+
+  assign unused_encode_owed = ^encode_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_seen <= '0;
+      tags_seen <= '0;
+      recon_first <= 1'b1;
+    end else begin
+      busy_seen <= context_busy;
+      tags_seen <= context_tags;
+      recon_first <= (recon_owed <= recon_owed_limit);
+    end
+  end
 
   // DUPLICATE TAGS
 
@@ -34,7 +58,7 @@ module credit_arbiter #(
     for (int q = 0; q < 2; q++) begin
       duplicate[q] = 1'b0;
       for (int c = 0; c < CONTEXTS; c++) begin
-        duplicate[q] = duplicate[q] | (context_busy[c] & (context_tags[8*c +: 8] == head_data[64*q +: 8]));
+        duplicate[q] = duplicate[q] | (busy_seen[c] & (tags_seen[8*c +: 8] == head_data[64*q +: 8]));
       end
     end
   end
@@ -43,13 +67,8 @@ module credit_arbiter #(
 
   // CLASS CHOICE
 
-  // Priority looks at the reconstruction count alone.
-  logic unused_encode_owed;
-  logic recon_first;
   logic choose_recon;
 
-  assign unused_encode_owed = ^encode_owed;
-  assign recon_first = (recon_owed <= recon_owed_limit);
   assign choose_recon = eligible[1] & (recon_first | !eligible[0]);
 
   // ENGINE AND SLOT
@@ -58,7 +77,7 @@ module credit_arbiter #(
   logic       engine_free;
   logic       free_slot;
 
-  assign engine_busy = context_busy[2*next_engine +: 2];
+  assign engine_busy = busy_seen[2*next_engine +: 2];
   assign engine_free = !(engine_busy[0] & engine_busy[1]);
   assign free_slot = engine_busy[0];
 
@@ -67,7 +86,7 @@ module credit_arbiter #(
   logic        grant_now;
   logic [63:0] chosen_data;
 
-  assign grant_now = (spacing == 6'd0) & engine_free & (eligible != 2'b00);
+  assign grant_now = (spacing == 7'd0) & engine_free & (eligible != 2'b00);
   assign chosen_data = choose_recon ? head_data[127:64] : head_data[63:0];
 
   always_ff @(posedge clk) begin
@@ -77,7 +96,7 @@ module credit_arbiter #(
       grant_data <= 64'd0;
       pop <= 2'b00;
       next_engine <= 3'd0;
-      spacing <= 6'd0;
+      spacing <= 7'd0;
     end else begin
       grant_valid <= grant_now;
       pop <= grant_now ? {choose_recon, !choose_recon} : 2'b00;
@@ -85,9 +104,11 @@ module credit_arbiter #(
         grant_context <= {next_engine, free_slot};
         grant_data <= chosen_data;
         next_engine <= (next_engine == 3'(NUM_ENGINES - 1)) ? 3'd0 : next_engine + 3'd1;
-        spacing <= {chosen_data[34:33], 4'hF};
-      end else if (spacing != 6'd0) begin
-        spacing <= spacing - 6'd1;
+        // 16 (m + 1) cycles: the drain's 16 m reads plus the merge unit's
+        // wait for answers when it moves to another engine.
+        spacing <= {1'b0, chosen_data[34:33], 4'hF} + 7'd16;
+      end else if (spacing != 7'd0) begin
+        spacing <= spacing - 7'd1;
       end
     end
   end

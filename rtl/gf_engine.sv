@@ -216,11 +216,14 @@ module gf_engine (
   logic       head_blocked;
   logic       serve;
 
-  // A drain read needs every bank, and must not read parity that a word of
-  // its context in the input or product register is still to change.
+  // A drain read needs every bank, and must not read parity that a word in
+  // the input or product register is still to change. Only words of the same
+  // context and beat touch that parity, so a drain can start while the last
+  // beat of its own stripe is still in the pipeline.
   assign head_address = queue_entry[read_pointer];
   assign head_context = head_address[6];
-  assign head_blocked = (input_valid & (input_touched | (input_context == head_context))) | (product_valid & (product_context == head_context));
+  assign head_blocked = (input_valid & (input_touched | ({input_context, input_beat} == {head_context, head_address[3:0]})))
+                      | (product_valid & ({product_context, product_beat} == {head_context, head_address[3:0]}));
   assign serve = (queue_count != 4'd0) & !head_blocked;
 
   assign read_pointer_next = read_pointer + 3'(serve);

@@ -42,7 +42,9 @@ module ingress_unit #(
   output logic [32*NUM_ENGINES-1:0]     word_coef,
   input  logic [NUM_ENGINES-1:0]        word_hold,
 
-  output logic [2*NUM_ENGINES-1:0]      staged_context_busy
+  output logic [2*NUM_ENGINES-1:0]      staged_valid,       // entry 2e+i of engine e holds a beat
+  output logic [2*NUM_ENGINES-1:0]      staged_context,
+  output logic [4*2*NUM_ENGINES-1:0]    staged_beat
 );
 
   localparam int CONTEXTS = 2 * NUM_ENGINES;
@@ -103,30 +105,62 @@ module ingress_unit #(
     end
   end
 
+  // The lookup fields of the head beat get a register of their own, so the
+  // tag and sequence checks start from flops rather than the entry mux.
+  logic [15:0] head_user;
+  logic        head_from_other;
+  logic        head_from_pin;
+
+  assign head_from_other = port_pop & (port_fill == 2'd2);
+  assign head_from_pin = port_push & ((port_fill == 2'd0) | (port_pop & (port_fill == 2'd1)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_user <= 16'd0;
+    end else if (head_from_other) begin
+      head_user <= port_user[!port_read_pointer];
+    end else if (head_from_pin) begin
+      head_user <= ing_tuser;
+    end
+  end
+
   logic [255:0] head_data;
   logic [7:0]   head_tag;
   logic [3:0]   head_fragment;
   logic [3:0]   head_beat;
+  logic [15:0]  head_fragment_select;
 
   assign head_data = port_data[port_read_pointer];
-  assign {head_tag, head_fragment, head_beat} = port_user[port_read_pointer];
+  assign {head_tag, head_fragment, head_beat} = head_user;
+
+  always_comb begin
+    for (int f = 0; f < 16; f++) begin
+      head_fragment_select[f] = (head_fragment == 4'(f));
+    end
+  end
 
   // TAG LOOKUP
 
   logic                   lookup_go;
   logic [CONTEXTS-1:0]    match;
   logic [CONTEXTS-1:0]    in_sequence;
+  logic [15:0]            beat_due [CONTEXTS];
   logic                   miss;
 
   assign lookup_go = (port_fill != 2'd0) & !lookup_stall;
 
   // Only a context that still owes beats can match, and the duplicate-tag
-  // rule of the arbiter keeps the match one-hot.
+  // rule of the arbiter keeps the match one-hot. The beat index is compared
+  // with all 16 counts before the fragment picks one result, which keeps the
+  // wide count mux off the path.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       match[c] = context_owes[c] & (context_tags[8*c +: 8] == head_tag);
+      for (int f = 0; f < 16; f++) begin
+        beat_due[c][f] = (context_next_beat[80*c + 5*f +: 5] == {1'b0, head_beat});
+      end
       in_sequence[c] = (head_fragment <= context_last_fragment[4*c +: 4])
-                     & (context_next_beat[80*c + 5*head_fragment +: 5] == {1'b0, head_beat});
+                     & ((beat_due[c] & head_fragment_select) != 16'd0);
     end
   end
 
@@ -264,8 +298,11 @@ module ingress_unit #(
       for (int i = 0; i < 2; i++) begin
         stage_held[e][i] = stage_valid[e][i] & !(finish[e] & (stage_read_pointer[e] == 1'(i)));
       end
-      staged_context_busy[2*e] = (stage_held[e][0] & !stage_slot[e][0]) | (stage_held[e][1] & !stage_slot[e][1]);
-      staged_context_busy[2*e+1] = (stage_held[e][0] & stage_slot[e][0]) | (stage_held[e][1] & stage_slot[e][1]);
+      for (int i = 0; i < 2; i++) begin
+        staged_valid[2*e+i] = stage_held[e][i];
+        staged_context[2*e+i] = stage_slot[e][i];
+        staged_beat[4*(2*e+i) +: 4] = stage_beat[e][i];
+      end
     end
   end
 

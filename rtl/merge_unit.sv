@@ -14,7 +14,9 @@ module merge_unit #(
   input  logic [2*2*NUM_ENGINES-1:0]    context_last_row,   // m - 1
   input  logic [2*NUM_ENGINES-1:0]      context_class,
   input  logic [2*NUM_ENGINES-1:0]      context_error,
-  input  logic [2*NUM_ENGINES-1:0]      staged_context_busy,
+  input  logic [2*NUM_ENGINES-1:0]      staged_valid,
+  input  logic [2*NUM_ENGINES-1:0]      staged_context,
+  input  logic [4*2*NUM_ENGINES-1:0]    staged_beat,
 
   output logic [NUM_ENGINES-1:0]        drain_req_valid,
   output logic [NUM_ENGINES-1:0]        drain_req_context,
@@ -93,20 +95,36 @@ module merge_unit #(
   assign candidate = job_list[drain_pointer];
   assign same_engine = (candidate[CONTEXT_BITS-1:1] == drain_context[CONTEXT_BITS-1:1]);
 
-  // A stripe drains once its owed beats are in, none waits in a staging
-  // entry, and any other engine has answered every request.
+  // A stripe drains once its owed beats are in and any other engine has
+  // answered every request. Its last beats may still be in staging or in the
+  // engine: a request waits only while a staging entry holds a beat of the
+  // same context and offset, and the engine holds it while such a word is in
+  // its own pipeline. The drain then meets the first read-free cycles of the
+  // engine's next stripe, which follow the last beat directly.
   assign drain_start = (undrained != '0) & !drain_active
-                     & !context_owes[candidate] & !staged_context_busy[candidate]
+                     & !context_owes[candidate]
                      & (same_engine | (answers_pending == 4'd0));
 
-  // The first request goes out in the start cycle. The drain has to fit the
-  // read-free cycles of the engine's next stripe, which begin as the last
-  // beat leaves staging.
-  assign issue = (drain_active | drain_start) & !reserved[3];
-  assign issue_last = drain_active & (drain_row == drain_last_row) & (drain_beat == 4'd15);
+  logic stage_conflict;
+
   assign request_source = drain_active ? drain_context : candidate;
   assign request_source_row = drain_active ? drain_row : 2'd0;
   assign request_source_beat = drain_active ? drain_beat : 4'd0;
+
+  always_comb begin
+    stage_conflict = 1'b0;
+    for (int i = 0; i < 2 * NUM_ENGINES; i++) begin
+      if (staged_valid[i]
+          && ((CONTEXT_BITS-1)'(i / 2) == request_source[CONTEXT_BITS-1:1])
+          && (staged_context[i] == request_source[0])
+          && (staged_beat[4*i +: 4] == request_source_beat)) begin
+        stage_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign issue = (drain_active | drain_start) & !reserved[3] & !stage_conflict;
+  assign issue_last = drain_active & (drain_row == drain_last_row) & (drain_beat == 4'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -213,7 +213,9 @@ module pequin_ece #(
   logic [64*NUM_ENGINES-1:0] word_data;
   logic [32*NUM_ENGINES-1:0] word_coef;
   logic [NUM_ENGINES-1:0]    word_hold;
-  logic [CONTEXTS-1:0]       staged_context_busy;
+  logic [CONTEXTS-1:0]       staged_valid;
+  logic [CONTEXTS-1:0]       staged_context;
+  logic [4*CONTEXTS-1:0]     staged_beat;
   logic                      drop_pulse;
 
   ingress_unit #(.NUM_ENGINES(NUM_ENGINES)) u_ingress_unit (
@@ -250,7 +252,9 @@ module pequin_ece #(
     .word_data             (word_data),
     .word_coef             (word_coef),
     .word_hold             (word_hold),
-    .staged_context_busy   (staged_context_busy)
+    .staged_valid          (staged_valid),
+    .staged_context        (staged_context),
+    .staged_beat           (staged_beat)
   );
 
   // DRAIN, EGRESS AND COMPLETIONS
@@ -274,7 +278,9 @@ module pequin_ece #(
     .context_last_row      (context_last_row),
     .context_class         (context_class),
     .context_error         (context_error),
-    .staged_context_busy   (staged_context_busy),
+    .staged_valid          (staged_valid),
+    .staged_context        (staged_context),
+    .staged_beat           (staged_beat),
     .drain_req_valid       (drain_req_valid),
     .drain_req_context     (drain_req_context),
     .drain_req_row         (drain_req_row),

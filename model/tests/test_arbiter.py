@@ -32,7 +32,7 @@ def test_credit_spacing_follows_previous_m():
     model = new_model()
     for tag, m in enumerate([2, 4, 1, 3]):
         model.push_descriptor(descriptor(tag, m=m))
-    assert [credit.min_gap for credit in model.credits] == [0, 32, 64, 16]
+    assert [credit.min_gap for credit in model.credits] == [0, 48, 80, 32]
 
 
 def test_duplicate_tag_hold():
