@@ -324,7 +324,7 @@ content of an earlier stripe.
 
 Completions come in grant order. When the completion has been accepted, the
 context is released: its touched bits and counts are cleared and it can be
-granted again from the next cycle. Releases happen one at a time, so two
+granted again four cycles after the completion was accepted. Releases happen one at a time, so two
 contexts are never freed in one cycle. Back-pressure on egress or
 completions never loses a beat or a completion. It stops draining once the
 egress buffer of eight beats is full, and stops grants once every context

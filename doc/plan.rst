@@ -208,6 +208,92 @@ apb_bridge to coef_store: ``coef_req`` (level until ``coef_done``),
 ``coef_write``, ``coef_index[8:0]`` ({matrix, fragment}), ``coef_wdata[31:0]``;
 back ``coef_done`` (pulse) and ``coef_rdata[31:0]``.
 
+context_table
+~~~~~~~~~~~~~
+
+Each context's state sits behind its own clock gate, which opens for a
+grant, a lookup update or a release of that context, and for reset. The
+state leaves the table straight from its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - to
+     - content
+   * - ``context_busy``
+     - 2E
+     - arbiter, merge, apb_bridge (``contexts_in_use``)
+     - context holds a stripe
+   * - ``context_owes``
+     - 2E
+     - ingress, merge
+     - context still owes beats
+   * - ``context_tags``, ``context_job``, ``context_class``
+     - 8, 16, 1 per context
+     - arbiter, ingress, merge
+     - descriptor fields
+   * - ``context_matrix``, ``context_last_fragment``, ``context_last_row``
+     - 5, 4, 2 per context
+     - ingress, merge
+     - matrix, k - 1, m - 1
+   * - ``context_next_beat``
+     - 80 per context
+     - ingress
+     - 16 next-beat counts of 5 bits, fragment 0 in the low bits
+   * - ``context_error``
+     - 2E
+     - merge
+     - a beat of the stripe was dropped
+   * - ``credit_valid``, ``credit_context[3:0]``, ``credit_tag[7:0]``
+     - 1, 4, 8
+     - ingress, merge
+     - pulse in the cycle after the context is written
+
+The credit pulse is also the grant event of the job-order list. A grant
+decided in cycle t is registered in the arbiter (``grant_valid`` in t + 1),
+written into the context at the end of t + 1, and reaches
+``ing_credit_valid`` in t + 3. The class counts take a looked-up beat off one
+cycle after the lookup, to keep the class select off the lookup path.
+
+ingress_unit
+~~~~~~~~~~~~
+
+``beat_context`` is one-hot over the contexts and ``beat_accepted`` holds the
+sequence result of every context, so that the table needs neither an encoder
+nor a decoder on the lookup path. A context updates when ``beat_valid`` and its
+bit of ``beat_context`` are 1: the owed count falls by one, and either the
+count of ``beat_fragment`` rises (its ``beat_accepted`` bit is 1) or the error
+flag is set. The head beat's tag, fragment and beat index have a register of
+their own beside the two port entries, so the lookup starts from flops.
+
+A staging entry stops counting in ``staged_valid`` in the cycle in which its
+last word is on the link, so a drain request registered then reaches the
+engine behind that word.
+
+credit_arbiter
+~~~~~~~~~~~~~~
+
+The two queues are packed by class: ``head_valid[1:0]``,
+``head_data[127:0]`` and ``pop[1:0]``, encode in the low bits. ``pop`` is
+registered with the grant, so it reaches the queue in the cycle after the
+decision, while the head is still the granted descriptor. The arbiter keeps
+its own registered copy of ``context_busy``, ``context_tags`` and of the
+comparison of ``recon_owed`` with ``recon_owed_limit``, because the table
+stands in the hub. A released context is therefore seen free two cycles after
+``release_valid``. The grant spacing covers the lag after a grant.
+
+merge_unit
+~~~~~~~~~~
+
+The merge unit takes ``credit_valid`` and ``credit_context`` as the grant
+events of its job-order list. ``release_valid`` and ``release_context``, and
+the engine's ``drain_release_valid`` and ``drain_release_context``, are
+registered in the cycle after the completion is accepted. ``drain_req_context``,
+``drain_req_row`` and ``drain_req_beat`` are the same for every engine, and
+only ``drain_req_valid`` selects it.
+
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 
@@ -312,6 +398,20 @@ Scan. Full scan with mux-scan flops, one chain set per clock domain, at most
 about 600 flops a chain. Each engine stitches two chains behind its own
 ``scan_in`` and ``scan_out``. The RTL declares the scan ports and ties the outputs
 low; chains are stitched after placement.
+
+Sizing
+------
+
+The first synthesis gave 28,590 cells for the top level's own logic and
+7,739 for one engine (Yosys, slow-corner Liberty, before scan), so with E
+engines the block holds about 28,000 + 7,700 E cells, a little less at the
+top for E = 3 because each engine has its own staging entries. E = 3 comes
+nearest the planned 50,000 cells (about 51,000), and E = 4 gives about
+59,500. We keep E = 4, because the requirements also fix 19 SRAM macros and
+a throughput of one 256-bit beat a cycle, which the specification's goal of
+32.0 bytes per cycle holds, and three engines can give at most 24. The cell
+count is therefore 19% over the planned figure. Both levels stay under
+their synthesis limits (14,000 cells for an engine, 44,000 for the top).
 
 Floorplan
 ---------

@@ -297,8 +297,6 @@ module ingress_unit #(
     for (int e = 0; e < NUM_ENGINES; e++) begin
       for (int i = 0; i < 2; i++) begin
         stage_held[e][i] = stage_valid[e][i] & !(finish[e] & (stage_read_pointer[e] == 1'(i)));
-      end
-      for (int i = 0; i < 2; i++) begin
         staged_valid[2*e+i] = stage_held[e][i];
         staged_context[2*e+i] = stage_slot[e][i];
         staged_beat[4*(2*e+i) +: 4] = stage_beat[e][i];
