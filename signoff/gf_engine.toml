@@ -2,7 +2,7 @@ include = "signoff/gf_engine.limits.toml"
 design = "designs/gf_engine.json"
 
 [files]
-synth = "build/gf_engine/1_synth.v"
+synth = "build/gf_engine/synth.v"
 odb = "build/gf_engine/6_final.odb"
 gds = "build/gf_engine/6_final.gds"
 

@@ -3,7 +3,7 @@ design = "designs/pequin_ece.json"
 patience = 4
 
 [files]
-synth = "build/pequin_ece/1_synth.v"
+synth = "build/pequin_ece/synth.v"
 odb = "build/pequin_ece/6_final.odb"
 gds = "build/pequin_ece/6_final.gds"
 

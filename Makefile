@@ -1,0 +1,81 @@
+LEVEL ?= gf_engine
+FLOW_HOME ?= /opt/orfs/flow
+export LEVEL FLOW_HOME
+export QT_QPA_PLATFORM = offscreen
+
+OUT := build/$(LEVEL)
+STAGE := flow/stage.sh
+OPENROAD := openroad -exit -no_init
+YOSYS := env TMPDIR=/tmp yosys
+
+SETTINGS := flow/settings/common.tcl flow/settings/$(LEVEL).tcl
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# The top places the engine from its abstract and reads its timing model.
+ifeq ($(LEVEL),pequin_ece)
+BLOCK_NETLISTS := build/gf_engine/synth.v
+BLOCK_VIEWS := build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib
+endif
+
+# Every OpenROAD stage reads these, so each is an input of every stage.
+SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
+
+.PHONY: block_netlists synth floorplan scan pdn global_place place abstract check_floorplan ci clean block_views
+
+# SYNTHESIS
+synth: block_netlists
+	@$(STAGE) $(OUT)/synth.stamp $(OUT)/logs/synth.log \
+	  $(RTL) $(BLOCK_NETLISTS) flow/synth.tcl $(SETTINGS) -- $(YOSYS) -c flow/synth.tcl
+
+block_netlists:
+ifeq ($(LEVEL),pequin_ece)
+	@$(MAKE) --no-print-directory LEVEL=gf_engine synth
+endif
+
+# FLOORPLAN, SCAN AND POWER GRID
+block_views:
+ifeq ($(LEVEL),pequin_ece)
+	@$(MAKE) --no-print-directory LEVEL=gf_engine abstract
+endif
+
+floorplan: synth block_views
+	@$(STAGE) $(OUT)/floorplan.stamp $(OUT)/logs/floorplan.log \
+	  $(OUT)/synth.v flow/floorplan.tcl $(SESSION) -- $(OPENROAD) flow/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) $(OUT)/scan.stamp $(OUT)/logs/scan.log \
+	  $(OUT)/floorplan.odb flow/scan.tcl $(SESSION) -- $(OPENROAD) flow/scan.tcl
+
+pdn: scan
+	@$(STAGE) $(OUT)/pdn.stamp $(OUT)/logs/pdn.log \
+	  $(OUT)/scan.odb flow/pdn.tcl $(SESSION) -- $(OPENROAD) flow/pdn.tcl
+
+# PLACEMENT
+global_place: pdn
+	@$(STAGE) $(OUT)/global_place.stamp $(OUT)/logs/global_place.log \
+	  $(OUT)/pdn.odb flow/global_place.tcl $(SESSION) -- $(OPENROAD) flow/global_place.tcl
+
+place: global_place
+	@$(STAGE) $(OUT)/place.stamp $(OUT)/logs/place.log \
+	  $(OUT)/global_place.odb flow/place.tcl $(SESSION) -- $(OPENROAD) flow/place.tcl
+
+# BLOCK VIEWS
+abstract: place
+	@$(STAGE) $(OUT)/abstract.stamp $(OUT)/logs/abstract.log \
+	  $(OUT)/place.odb flow/abstract.tcl $(SESSION) -- $(OPENROAD) flow/abstract.tcl
+
+# CHECKS
+CHECK_STAGE ?= place
+export CHECK_STAGE
+check_floorplan: $(CHECK_STAGE)
+	$(OPENROAD) flow/check_floorplan.tcl
+
+# The engine through global placement, with its checks of constraints,
+# macros and supplies.
+ci:
+	@$(MAKE) --no-print-directory LEVEL=gf_engine check_floorplan CHECK_STAGE=global_place
+
+# Later stages (route, finish, signoff) follow place.
+
+clean:
+	rm -rf build/gf_engine build/pequin_ece build/kit

@@ -1,0 +1,90 @@
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set core_period [dict get {func 943 shift 10000} $mode]
+set apb_period [dict get {func 5000 shift 10000} $mode]
+
+# CLOCKS
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_pclk]
+set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 5 [get_clocks {core_clk apb_clk}]
+
+# MODE
+if {$mode eq "shift"} {
+  # Shift mode: scan_en selects SI on every scan flop and opens every clock
+  # gate, and scan_mode bypasses both reset synchronizers.
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+} else {
+  # Functional mode: the test controller holds both scan controls low.
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# ELECTRICAL
+set_max_transition 120 [current_design]
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The queue and coefficient memories have only a typical view, so they take
+# twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+set ingress_in [get_ports {ing_tvalid ing_tdata[*] ing_tuser[*]}]
+set ingress_out [get_ports {ing_tready ing_credit_*}]
+set egress_in [get_ports egr_tready]
+set egress_out [get_ports {egr_tvalid egr_tdata[*] egr_tuser[*] egr_tlast}]
+set job_in [get_ports {desc_valid desc_data[*] cpl_ready}]
+set job_out [get_ports {desc_ready cpl_valid cpl_data[*]}]
+set apb_in [get_ports {apb_presetn apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set other_in [get_ports {rst_n scan_en scan_mode scan_in[*]}]
+set other_out [get_ports scan_out[*]]
+
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max 4000 [concat $ingress_in $egress_in $job_in $other_in]
+  set_output_delay {*}$core -max 4000 [concat $ingress_out $egress_out $job_out $other_out]
+  set_input_delay {*}$apb -max 4000 $apb_in
+  set_output_delay {*}$apb -max 4000 $apb_out
+} else {
+  set_input_delay {*}$core -max 380 $ingress_in
+  set_output_delay {*}$core -max 380 $ingress_out
+  set_input_delay {*}$core -max 420 $egress_in
+  set_output_delay {*}$core -max 420 $egress_out
+  set_input_delay {*}$core -max 500 [concat $job_in $other_in]
+  set_output_delay {*}$core -max 500 [concat $job_out $other_out]
+  set_input_delay {*}$apb -max 2000 $apb_in
+  set_output_delay {*}$apb -max 2000 $apb_out
+}
+set_input_delay {*}$core -min 0 [concat $ingress_in $egress_in $job_in $other_in]
+set_output_delay {*}$core -min 0 [concat $ingress_out $egress_out $job_out $other_out]
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -min 0 $apb_out
+
+# RESETS
+# Both resets assert asynchronously at the clear pins of their synchronizer
+# and are released through it, so removal at those pins is no real check.
+# Recovery keeps a bound of one period of the reset's own clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn]
+
+# CLOCK CROSSINGS
+# The APB bridge crosses by toggle handshakes through two-flop synchronizers,
+# and its request and read data are held until the toggle has been seen.
+# Every crossing path is kept within one core period, so held data settles a
+# full cycle before the synchronized toggle can sample it. Hold across the
+# crossing is not a real check, because the data is not sampled in the cycle
+# it changes.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,0 +1,79 @@
+source flow/load.tcl
+
+read_views
+read_timing
+read_verilog $out_dir/synth.v
+link_design $top_module
+read_constraints
+
+# OUTLINE
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+source $kit_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# MACROS
+# The side of a placed macro that holds most of its signal pins.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set west 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      incr west
+    } else {
+      incr west -1
+    }
+  }
+  return [expr {$west > 0 ? "west" : "east"}]
+}
+
+set block [ord::get_db_block]
+dict for {master places} $macro_places {
+  set instances {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend instances [$inst getName]
+    }
+  }
+  set instances [lsort -dictionary $instances]
+  if {[llength $instances] != [llength $places]} {
+    error "$master: [llength $instances] instances for [llength $places] places"
+  }
+  foreach name $instances place $places {
+    lassign $place x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  }
+}
+
+# KEEP-OUTS
+# Rows stop a halo short of every macro. Beside each pin edge of a kit memory
+# a soft blockage keeps the placer out of a strip that repair buffers and
+# later hold buffers may still use.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $macro_names} continue
+  set box [$inst getBBox]
+  set pin_edge [pin_edge $inst]
+  set strip [expr {round(($macro_halo + $hold_strip_width) * 1000)}]
+  switch $pin_edge {
+    west { set region [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]] }
+    east { set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]] }
+  }
+  set blockage [odb::dbBlockage_create $block {*}$region]
+  $blockage setSoft
+}
+
+# PINS
+set edge_regions {north top south bottom west left east right}
+foreach {side start end patterns} $pin_sides {
+  set_io_pin_constraint -region [dict get $edge_regions $side]:$start-$end \
+    -pin_names [get_ports $patterns]
+}
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+
+write_db $out_dir/floorplan.odb

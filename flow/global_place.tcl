@@ -1,0 +1,69 @@
+source flow/load.tcl
+load_checkpoint pdn
+
+# CHECKS
+# Every endpoint is constrained. Scan outputs fed by a hardened block stay
+# unclocked until the chains are stitched after placement, so they alone are
+# let through.
+tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+set findings {}
+foreach line [split $messages \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {[string match $unstitched_scan_outputs $line]} continue
+  lappend findings $line
+}
+if {[llength $findings]} {
+  error "check_setup is not clean:\n[join $findings \n]"
+}
+
+# Every macro is placed inside the core, on the manufacturing grid, and
+# clear of the others.
+set block [ord::get_db_block]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    error "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros $name and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Every supply pin is on its net, and each grid is connected.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# GLOBAL PLACEMENT
+release_scan_enable
+set_dont_use $dont_use_cells
+global_placement -timing_driven -density $placement_density
+
+write_db $out_dir/global_place.odb

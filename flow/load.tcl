@@ -1,0 +1,69 @@
+source flow/settings/common.tcl
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+set out_dir $build_root/$level
+file mkdir $out_dir/reports
+set_thread_count $threads
+
+# The kit's SIMPLE libraries carry timing groups on output pins, which
+# OpenSTA ignores after a warning each.
+suppress_message STA 1212
+
+proc read_views {} {
+  global tech_lef cell_lefs kit_lef_dir macro_names block_views
+  read_lef $tech_lef
+  foreach file $cell_lefs {
+    read_lef $file
+  }
+  foreach name $macro_names {
+    read_lef $kit_lef_dir/$name.lef
+  }
+  foreach {name lef lib} $block_views {
+    read_lef $lef
+  }
+}
+
+# The standard cells go first, so the session takes their units (ps, fF).
+proc read_timing {} {
+  global kit_lib_dir macro_names block_views
+  foreach file [slow_liberty] {
+    read_liberty $file
+  }
+  foreach name $macro_names {
+    read_liberty $kit_lib_dir/$name.lib
+  }
+  foreach {name lef lib} $block_views {
+    read_liberty $lib
+  }
+}
+
+# A constraint that names nothing is an error, not a warning.
+proc read_constraints {} {
+  global level kit_dir
+  tee -variable messages [list read_sdc flow/constraints/$level.sdc]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]
+  if {[llength $unmatched]} {
+    error "[llength $unmatched] constraints match nothing:\n[join $unmatched \n]"
+  }
+  source $kit_dir/setRC.tcl
+
+  # The kit gives M8 and M9 no resistance, which stops power analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# The SDC holds scan_en at 0 in functional mode, which leaves its net without
+# slews, so repair would never buffer its fanout of every scan flop. The
+# optimizing stages lift that and cut the paths from scan_en instead, which
+# are static in this mode and timed at 10 ns by sign-off in shift mode.
+proc release_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+proc load_checkpoint {stage} {
+  global out_dir
+  read_db $out_dir/$stage.odb
+  read_timing
+  read_constraints
+}

@@ -1,0 +1,47 @@
+source flow/load.tcl
+load_checkpoint scan
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+foreach {layer width} $grid_rails {
+  add_pdn_stripe -grid core -layer $layer -width $width -followpins
+}
+# Only the straps on the pin layer run out to the block's edge.
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  set extend [expr {$layer eq $supply_pin_layer ? "-extend_to_boundary" : ""}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset {*}$extend
+}
+foreach connect $grid_connects {
+  lassign $connect layers cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers $layers
+  } else {
+    add_pdn_connect -grid core -layers $layers -cut_pitch $cut_pitch
+  }
+}
+
+# MACROS
+dict for {master connects} $macro_connects {
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
+    -halo [lrepeat 4 $macro_halo]
+  foreach connect $connects {
+    lassign $connect layers cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid $master -layers $layers
+    } else {
+      add_pdn_connect -grid $master -layers $layers -cut_pitch $cut_pitch
+    }
+  }
+}
+
+pdngen
+
+write_db $out_dir/pdn.odb

@@ -1,0 +1,50 @@
+# SYNTHESIS
+set top_module gf_engine
+set rtl_files {rtl/gf_engine.sv rtl/bank_ram.sv rtl/clock_gate.sv}
+set block_netlists {}
+set block_views {}
+set clock_period_ps 943
+
+# FLOORPLAN
+set die_area {0 0 62.856 59.940}
+set core_area {0.540 1.080 62.316 58.860}
+set utilization_range {0.60 0.65}
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+
+# Banks in one row. R0 has its pins on the west edge and MY on the east, so
+# each pair faces a logic column and the middle two stand back to back.
+set macro_places {
+  fakeregfile_128x64 {
+    {0.540  7.560 MY}
+    {23.058 7.560 R0}
+    {31.428 7.560 MY}
+    {53.946 7.560 R0}
+  }
+}
+set macro_halo 0.540
+set hold_strip_width 1.080              ;# free sites beside each pin edge
+
+# Word link and clock from the north channel, drain from the south.
+set pin_layers {M4 M5}
+set pin_spacing_tracks 4
+set pin_sides {
+  north 3 60 {clk rst_n scan_en scan_in* scan_out* word_*}
+  south 3 60 {drain_*}
+}
+
+# POWER GRID
+set supply_pin_layer M6
+set grid_rails {M1 0.018 M2 0.018}
+set grid_straps {
+  {M5 0.120 0.072 4.320 1.000}
+  {M6 0.288 0.096 5.400 1.350}
+}
+set grid_connects {{{M1 M2}} {{M2 M5}} {{M5 M6}}}
+set macro_connects {
+  fakeregfile_128x64 {{{M4 M5}}}
+}
+
+# PLACEMENT
+set unstitched_scan_outputs {scan_out\[*\]}
+set placement_density 0.70

@@ -1,0 +1,78 @@
+# SYNTHESIS
+set top_module pequin_ece
+set rtl_files {
+  rtl/reset_sync.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/queue_ram.sv
+  rtl/coef_ram.sv rtl/desc_port.sv rtl/desc_queue.sv rtl/credit_arbiter.sv
+  rtl/context_table.sv rtl/coef_store.sv rtl/ingress_unit.sv
+  rtl/merge_unit.sv rtl/apb_bridge.sv rtl/pequin_ece.sv
+}
+set block_netlists {build/gf_engine/synth.v}   ;# hardened, read for its ports
+set block_views {
+  gf_engine build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib
+}
+set clock_period_ps 943
+
+# FLOORPLAN
+# From west to east: west column, two engines, hub, two engines. The engines
+# fill a band between the south and north channels.
+set die_area {0 0 331.560 83.700}
+set core_area {0.540 0.540 331.020 83.160}
+set utilization_range {0.50 0.54}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+set macro_places {
+  fakeregfile_64x64 {
+    {14.310 12.420 R0}
+    {14.310 43.200 R0}
+  }
+  fakeram_256x64 {
+    {168.750 20.790 R0}
+  }
+  gf_engine {
+    {23.220  11.880 R0}
+    {86.076  11.880 R0}
+    {205.308 11.880 MY}
+    {268.164 11.880 MY}
+  }
+}
+# Wires over the inner west engine, counted from the RTL: the outer engine's
+# word link (105) and drain side (267), and the west column's 242 to the hub.
+set channel_wires 614
+
+set macro_halo 0.540
+set hold_strip_width 1.080              ;# free sites beside each memory's pin edge
+
+set pin_layers {M4 M5}
+set pin_spacing_tracks 3
+set pin_sides {
+  north 149 205 {clk rst_n ing_*}
+  south 149 205 {egr_* cpl_*}
+  west  2   82  {desc_* apb_* scan_*}
+}
+
+# POWER GRID
+# Power comes down from M9 and M8. The engines' M6 pins join M9 through
+# stacked vias, and the top's own cells through M5 straps.
+set supply_pin_layer M9
+set grid_rails {M1 0.018 M2 0.018}
+set grid_straps {
+  {M5 0.120 0.072 5.400 1.000}
+  {M8 1.200 0.400 12.960 3.000}
+  {M9 1.200 0.400 12.960 3.000}
+}
+set grid_connects {
+  {{M1 M2}}
+  {{M2 M5}}
+  {{M5 M8} 0.114}
+  {{M8 M9} 0.114}
+}
+set macro_connects {
+  fakeregfile_64x64 {{{M4 M5}}}
+  fakeram_256x64 {{{M4 M5}}}
+  gf_engine {{{M6 M9} 0.114}}
+}
+
+# PLACEMENT
+set unstitched_scan_outputs {scan_out\[*\]}
+set placement_density 0.60

@@ -1,0 +1,124 @@
+Runs
+====
+
+Each run below decided something, and has its record beside this file. The
+figures are at the slow corner (SS) with ideal clocks, 28 ps setup
+uncertainty and 5% OCV (10% on the memories), on the placed database. They
+rest on the memories' typical-only views and, at the top, on the engine's
+placed timing model, so they are estimates. No run has reached global
+routing, so overflow and DRC counts are not available yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first placement, ``word_*`` at 500 ps
+     - gf_engine
+     - place
+     - +187.0
+     - 0
+     - -2.1
+     - not routed
+     - not routed
+     - 1,165
+     - word-link-budget
+   * - ``word_*`` at 700 ps
+     - gf_engine
+     - place
+     - +130.7
+     - 0
+     - -2.1
+     - not routed
+     - not routed
+     - 1,173
+     - word-link-budget
+   * - first placement, no setup repair
+     - pequin_ece
+     - place
+     - -45.9
+     - -25,118
+     - +19.5
+     - not routed
+     - not routed
+     - 5,549
+     - top-setup-repair
+   * - setup repair added, engine model still with 780 ps of clock insertion
+     - pequin_ece
+     - place
+     - +4.6
+     - 0
+     - +19.5
+     - not routed
+     - not routed
+     - 5,550
+     - engine-timing-model
+   * - ``scan_en`` timed in functional mode
+     - pequin_ece
+     - place
+     - -72.4
+     - -119,858
+     - +19.3
+     - not routed
+     - not routed
+     - 5,645
+     - scan-enable-buffering
+   * - current flow
+     - pequin_ece
+     - place
+     - +9.8
+     - 0
+     - +19.4
+     - not routed
+     - not routed
+     - 5,763
+     - top-setup-repair
+
+The record flow-checks shows the checks of ``make ci`` and of the floorplan
+check stopping on deliberate faults.
+
+Cell counts
+-----------
+
+Counted from the current RTL. Placement adds the buffers of repair and
+timing-driven placement, and taps are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - flops
+     - cell area at synthesis (um2)
+     - cells placed
+     - cell area placed (um2)
+     - SLVT share placed
+   * - gf_engine (one copy)
+     - 7,952
+     - 783
+     - 1,037
+     - 8,741
+     - 1,173
+     - 0.0%
+   * - pequin_ece (own logic)
+     - 28,845
+     - 7,593
+     - 4,443
+     - 36,303
+     - 5,763
+     - 0.3%
+   * - block with E = 4
+     - 60,653
+     - 10,725
+     - 8,590
+     - 71,267
+     - 10,455
+     - 0.2%
