@@ -20,7 +20,7 @@ endif
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
 
-.PHONY: block_netlists synth floorplan scan pdn global_place place abstract check_floorplan ci clean block_views
+.PHONY: block_netlists synth floorplan scan pdn global_place place abstract check_floorplan ci ci_model ci_flow clean block_views
 
 # SYNTHESIS
 synth: block_netlists
@@ -61,8 +61,10 @@ place: global_place
 
 # BLOCK VIEWS
 abstract: place
-	@$(STAGE) $(OUT)/abstract.stamp $(OUT)/logs/abstract.log \
-	  $(OUT)/place.odb flow/abstract.tcl $(SESSION) -- $(OPENROAD) flow/abstract.tcl
+	@for corner in SS TT FF; do \
+	  $(STAGE) $(OUT)/abstract_$$corner.stamp $(OUT)/logs/abstract_$$corner.log \
+	    $(OUT)/place.odb flow/abstract.tcl $(SESSION) -- env VIEW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
 
 # CHECKS
 CHECK_STAGE ?= place
@@ -70,10 +72,27 @@ export CHECK_STAGE
 check_floorplan: $(CHECK_STAGE)
 	$(OPENROAD) flow/check_floorplan.tcl
 
-# The engine through global placement, with its checks of constraints,
-# macros and supplies.
+# CONTINUOUS INTEGRATION
+# The model's tests, the bench and its mutants at both levels, the engine
+# through global placement with the floorplan check, and the early sign-off
+# of each level's constraints. The three groups run side by side.
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
 ci:
+	@$(MAKE) --no-print-directory -j 4 ci_model ci_function_pequin_ece ci_function_gf_engine ci_flow
+
+ci_model:
+	python3 -m pytest -q model/tests
+
+ci_function_%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/ci_$*
+
+ci_flow:
 	@$(MAKE) --no-print-directory LEVEL=gf_engine check_floorplan CHECK_STAGE=global_place
+	@$(MAKE) --no-print-directory LEVEL=gf_engine abstract
+	@$(MAKE) --no-print-directory LEVEL=pequin_ece synth
+	signoff run signoff/gf_engine.toml --early build/gf_engine/global_place.odb --out build/signoff/ci_gf_engine_early
+	signoff run signoff/pequin_ece.toml --early build/pequin_ece/synth.v --out build/signoff/ci_pequin_ece_early
 
 # Later stages (route, finish, signoff) follow place.
 

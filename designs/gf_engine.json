@@ -21,6 +21,8 @@
  "bench": {
   "top": "pequin_ece_tb",
   "files": [
+   "rtl/models/fakeram_256x64.v",
+   "rtl/models/fakeregfile_64x64.v",
    "rtl/reset_sync.sv",
    "rtl/sync_cell.sv",
    "rtl/queue_ram.sv",
@@ -54,7 +56,8 @@
    "+test=coefficients +seed=8",
    "+test=core_reset +seed=9",
    "+test=apb_reset +seed=10",
-   "+test=priority +seed=11"
+   "+test=priority +seed=11",
+   "+test=test_mode +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -63,7 +63,8 @@
    "+test=coefficients +seed=8",
    "+test=core_reset +seed=9",
    "+test=apb_reset +seed=10",
-   "+test=priority +seed=11"
+   "+test=priority +seed=11",
+   "+test=test_mode +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1,8 +1,11 @@
 source flow/load.tcl
 
-# The timing model is written with the slow corner alone and without port
-# drivers, which the model would count into every arc.
+# Each timing model is written in a session with its corner alone, because
+# with several corners loaded every view takes the slow clock to output. Port
+# drivers are left out, since the model would count them into every arc.
 set timing_model_view 1
+set timing_corner $::env(VIEW_CORNER)
+set view [dict get {SS slow TT typical FF fast} $timing_corner]
 load_checkpoint place
 estimate_parasitics -placement
 
@@ -22,5 +25,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 
-write_timing_model -library_name ${top_module}_slow -cell_name $top_module $out_dir/${top_module}_slow.lib
-write_abstract_lef -bloat_occupied_layers $out_dir/$top_module.lef
+write_timing_model -library_name ${top_module}_$view -cell_name $top_module $out_dir/${top_module}_$view.lib
+if {$view eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$top_module.lef
+}

@@ -25,8 +25,11 @@ proc read_views {} {
 
 # The standard cells go first, so the session takes their units (ps, fF).
 proc read_timing {} {
-  global kit_lib_dir macro_names block_views
-  foreach file [slow_liberty] {
+  global kit_lib_dir macro_names block_views slow_corner
+  if {![info exists ::timing_corner]} {
+    set ::timing_corner $slow_corner
+  }
+  foreach file [corner_liberty $::timing_corner] {
     read_liberty $file
   }
   foreach name $macro_names {

@@ -3,13 +3,16 @@
 module pequin_ece_tb;
   import pequin_ece_tb_pkg::*;
 
-  // Cycles from the bank write of a stripe's last word to its first egress beat: drain read, engine output
+  // Cycles from the bank write of the last word at offset 0 to the first egress beat: drain read, engine output
   // register, gather register, egress buffer and egress port register
   localparam int DRAIN_PATH_CYCLES = 5;
+  localparam int LANDING_CYCLES = 9;          // port capture to the bank write of the beat's last word
+  localparam int DRAIN_BOUND_CYCLES = 40;
 
   localparam real APB_PERIOD_NS = 5.0;
   localparam int PREADY_LOW_FROM_CYCLE = 4;   // first cycle of an APB reset in which apb_pready must be 0
   localparam int CORE_QUIET_FROM_CYCLE = 4;   // first cycle of a core reset in which the port handshakes must be 0
+  localparam int TEST_QUIET_FROM_CYCLE = 2;   // the same with scan_mode at 1, where the first edge that sees the reset takes it
 
   // An access that the core half finished just before its reset took hold may still end without PSLVERR.
   // Its acknowledge needs the core's reset pipeline, the crossing and the PREADY register, about five APB cycles.
@@ -93,7 +96,7 @@ module pequin_ece_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
+  logic scan_mode;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
@@ -134,6 +137,9 @@ module pequin_ece_tb;
     .scan_out          (scan_out)
   );
 
+  // The test mode run holds scan_mode at 1 from time 0
+  initial scan_mode = $test$plusargs("test=test_mode") ? 1'b1 : 1'b0;
+
   // MONITOR STATE
   bit random_inputs = 1'b0;
   int core_reset_edges = 0;
@@ -150,6 +156,9 @@ module pequin_ece_tb;
   int since_rise = -1;
   bit desc_ready_seen = 1'b0;
   bit ing_ready_seen = 1'b0;
+  int watched_job = -1;                     // stripe whose gaps between egress beats are measured
+  longint watched_last = 0;
+  int watched_gap = 0;
 
   // CORE CLOCK EDGE
   // Outputs are sampled at the rising edge and inputs change through nonblocking assignments after it
@@ -171,7 +180,7 @@ module pequin_ece_tb;
         ing_ready_seen = 1'b0;
         if (core_reset_edges == 1) model.flush_core_model();
         core_checks_on = 1'b1;
-        if (core_reset_edges >= CORE_QUIET_FROM_CYCLE) check_quiet_in_reset();
+        if (core_reset_edges >= (scan_mode ? TEST_QUIET_FROM_CYCLE : CORE_QUIET_FROM_CYCLE)) check_quiet_in_reset();
 
         // Transfers taken in the first cycles of a reset are lost with the rest of the state
         if (desc_valid && desc_ready === 1'b1) begin
@@ -246,6 +255,14 @@ module pequin_ece_tb;
     if (egress_pending && (egr_tvalid !== 1'b1 || egr_tdata !== egress_pending_data || egr_tuser !== egress_pending_user
                            || egr_tlast !== egress_pending_last))
       model.fail("egr_tvalid fell or the egress beat changed before it was taken");
+    if (egr_tvalid === 1'b1 && !egress_pending && model.drain_list.size() > 0) begin
+      if (model.egress_index == 0 && model.job_first_egress_cycle[model.drain_list[0]] < 0)
+        model.job_first_egress_cycle[model.drain_list[0]] = model.cycle;
+      if (model.drain_list[0] == watched_job) begin
+        if (model.egress_index > 0 && model.cycle - watched_last > watched_gap) watched_gap = int'(model.cycle - watched_last);
+        watched_last = model.cycle;
+      end
+    end
     egress_pending = egr_tvalid === 1'b1 && !egr_tready;
     egress_pending_data = egr_tdata;
     egress_pending_user = egr_tuser;
@@ -576,6 +593,17 @@ module pequin_ece_tb;
   endtask
 
   // RUN: LATENCY
+  task automatic send_alone(input int job);
+    wait_job_state(job, JOB_CREDITED, 2000);
+    for (int n = 0; n < model.job_script_len[job]; n++) begin
+      model.job_allow[job] = 1;
+      wait_cycles(1);
+      while (model.ing_busy) wait_cycles(1);
+      wait_cycles(24);
+    end
+    wait_job_state(job, JOB_DONE, 2000);
+  endtask
+
   task automatic run_latency();
     int j;
     int latency;
@@ -585,18 +613,35 @@ module pequin_ece_tb;
     worst = 0;
     load_random_matrix(0, 16);
     model.dma_mode = DMA_RANDOM;
+
+    // Whole stripes, one beat at a time
     for (int t = 0; t < 2 * NUM_ENGINES; t++) begin
       j = model.submit_new(t % 2, 0, fragment_counts[t / NUM_ENGINES], 1, ORDER_RANDOM, -1, 1'b1);
-      wait_job_state(j, JOB_CREDITED, 2000);
-      for (int n = 0; n < 16 * model.job_k[j]; n++) begin
-        model.job_allow[j] = 1;
-        wait_cycles(1);
-        while (model.ing_busy) wait_cycles(1);
-        wait_cycles(24);
-      end
-      wait_job_state(j, JOB_DONE, 2000);
+      send_alone(j);
       latency = int'(model.job_first_egress_cycle[j] - model.job_last_beat_cycle[j]);
       $display("latency trial %0d: engine %0d k %0d, last beat to first egress beat %0d cycles", t, model.job_engine[j], model.job_k[j], latency);
+      if (latency > LANDING_CYCLES + DRAIN_PATH_CYCLES)
+        model.fail($sformatf("first egress beat %0d cycles after the last beat of an uncontended stripe, at most %0d expected", latency,
+                             LANDING_CYCLES + DRAIN_PATH_CYCLES));
+    end
+
+    // The last owed beat is fragment 0 beat 0, after fragment 1 and fifteen beats of fragment 0 that are dropped out of
+    // sequence. The drain reads offset 0 first, so its first egress beat waits for that beat to land.
+    for (int t = 0; t < 2 * NUM_ENGINES; t++) begin
+      j = model.new_job(t % 2, 0, 2, 1 + t % 4, ORDER_FRAGMENTS, -1, 1'b1);
+      model.job_script_len[j] = 0;
+      model.script_add_run(j, 1, 0, 15);
+      model.script_add_run(j, 0, 1, 15);
+      model.script_add(j, 0, 0);
+      model.submit(j);
+      send_alone(j);
+      if (!model.job_error[j]) model.fail("bench: the out-of-sequence beats did not mark the stripe");
+      latency = int'(model.job_first_egress_cycle[j] - model.job_last_beat_cycle[j]);
+      $display("latency trial %0d: engine %0d m %0d, last beat at offset 0 to first egress beat %0d cycles", t, model.job_engine[j],
+               model.job_m[j], latency);
+      if (latency != LANDING_CYCLES + DRAIN_PATH_CYCLES)
+        model.fail($sformatf("first egress beat %0d cycles after a last beat at offset 0, %0d expected", latency,
+                             LANDING_CYCLES + DRAIN_PATH_CYCLES));
       if (latency > worst) worst = latency;
     end
     $display("FIGURE beat_latency_cycles %0d", worst - DRAIN_PATH_CYCLES);
@@ -646,6 +691,66 @@ module pequin_ece_tb;
       model.fail($sformatf("STATUS queue levels %0d and %0d with the encode queue full, expected 66 and 0", value[6:0], value[14:8]));
     for (int i = first; i < first + 2 * NUM_ENGINES; i++) model.release_job(i);
     wait_until_done(20000, "draining full queues");
+
+    // Drain of a stripe whose engine is flooded by its other context, twice so that two engines take it
+    drain_bound();
+    drain_bound();
+  endtask
+
+  // The oldest stripe sends its last owed beat, at offset 15, to an idle engine, and beats of the other context
+  // on that engine follow it back to back. The other stripe has already sent fragment 0, so every word of the
+  // flood needs a bank read. The last beat is judged at the lookup in the cycle after its capture, so the stripe
+  // owes nothing from the next edge on, with no beat at offset 0 on its way. The 40-cycle bound runs from that
+  // edge. Each later parity beat is held to the same bound from the one before it, because with egress free its
+  // request is issued at once and then waits in the engine no longer than the first one did.
+  task automatic drain_bound();
+    int waiting;
+    int flood;
+    int first;
+    longint ready_cycle;
+    longint presented;
+    model.egress_ready_percent = 100;
+    model.completion_ready_percent = 100;
+    model.dma_mode = DMA_RANDOM;
+
+    // Both stripes on one engine, with short stripes on the others between them in grant order
+    first = model.job_count;
+    waiting = model.new_job(0, 0, 2, 4, ORDER_FRAGMENTS, -1, 1'b1);
+    model.job_script_len[waiting] = 0;
+    model.submit(waiting);
+    for (int i = 0; i < NUM_ENGINES - 1; i++) void'(model.submit_new(1, 1, 1, 1, ORDER_FRAGMENTS));
+    flood = model.new_job(1, 2, 16, 1, ORDER_FRAGMENTS, -1, 1'b1);
+    model.job_script_len[flood] = 0;
+    model.submit(flood);
+    wait_all_credited(first, flood);
+    if (model.job_engine[waiting] != model.job_engine[flood]) model.fail("bench: the two stripes of the drain bound are on different engines");
+
+    // All but the last beat of the waiting stripe, and fragment 0 of the flood, then an idle engine
+    for (int b = 0; b < 16; b++) model.inject_queue.push_back({model.job_tag[waiting], 4'd0, 4'(b)});
+    for (int b = 0; b < 15; b++) model.inject_queue.push_back({model.job_tag[waiting], 4'd1, 4'(b)});
+    for (int b = 0; b < 16; b++) model.inject_queue.push_back({model.job_tag[flood], 4'd0, 4'(b)});
+    while (model.inject_queue.size() > 0 || model.ing_busy || model.dma_jobs.size() > 0) wait_cycles(1);
+    wait_cycles(40);
+    if (model.job_state[waiting] != JOB_CREDITED) model.fail("bench: the waiting stripe drained before its last beat");
+
+    watched_job = waiting;
+    watched_gap = 0;
+    model.inject_queue.push_back({model.job_tag[waiting], 4'd1, 4'd15});
+    for (int f = 1; f < 16; f++)
+      for (int b = 0; b < 16; b++) model.inject_queue.push_back({model.job_tag[flood], 4'(f), 4'(b)});
+    wait_job_state(waiting, JOB_DRAINED, 4000);
+    ready_cycle = model.job_last_beat_cycle[waiting] + 1;
+    presented = model.job_first_egress_cycle[waiting];
+    watched_job = -1;
+    $display("drain bound: engine %0d, first parity beat %0d cycles after the stripe owed nothing, at most %0d cycles between its beats, %0d beats of the other context left",
+             model.job_engine[waiting], presented - ready_cycle, watched_gap, model.inject_queue.size());
+    if (presented - ready_cycle > DRAIN_BOUND_CYCLES)
+      model.fail($sformatf("first parity beat of a stripe ready to drain came %0d cycles later, beside a flooded engine", presented - ready_cycle));
+    else if (model.inject_queue.size() == 0)
+      model.fail("bench: the flood ended before the waiting stripe drained");
+    if (watched_gap > DRAIN_BOUND_CYCLES)
+      model.fail($sformatf("%0d cycles between two parity beats of a draining stripe beside a flooded engine", watched_gap));
+    wait_until_done(6000, "flooded engine");
   endtask
 
   // RUN: ERRORS
@@ -1174,6 +1279,76 @@ module pequin_ece_tb;
     wait_until_done(20000, "priority run");
   endtask
 
+  // RUN: TEST MODE
+  // Both resets at their minimum lengths, falling between clock edges
+  task automatic minimum_resets();
+    #(0.05);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      apb_reset_pulse(APB_RESET_CYCLES);
+    join
+  endtask
+
+  task automatic run_test_mode();
+    int j;
+    int held;
+    int stalled;
+    int first;
+    logic [31:0] value;
+    if (scan_mode !== 1'b1 || scan_en !== 1'b0) model.fail("bench: test mode run without scan_mode");
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after both resets in test mode");
+    apb_expect(REG_RECON_OWED_LIMIT, 32'(RECON_OWED_LIMIT_RESET), 32'h0000_0FFF, "RECON_OWED_LIMIT after both resets in test mode");
+    load_random_matrix(0, 4);
+    model.dma_mode = DMA_RANDOM;
+    j = model.submit_new(0, 0, 4, 2, ORDER_RANDOM);
+    wait_until_done(4000, "encode job in test mode");
+    apb_read(REG_STATUS, value);
+    if (value[25:16] != 0 || value[14:0] != 0) model.fail($sformatf("STATUS reads 0x%08h after the encode job in test mode", value));
+    check_counters();
+
+    // Register state that the core reset must clear
+    apb_write(REG_RECON_OWED_LIMIT, 32'd99);
+    model.model_recon_limit = 99;
+    model.inject_queue.push_back(16'hF3_21);
+
+    // A completion held, an egress beat held, and a stripe half sent
+    model.completion_ready_percent = 0;
+    held = model.submit_new(0, 0, 2, 1, ORDER_FRAGMENTS);
+    wait_job_state(held, JOB_DRAINED, 4000);
+    model.egress_ready_percent = 0;
+    stalled = model.submit_new(1, 0, 2, 2, ORDER_FRAGMENTS);
+    wait_credits(model.credit_count + 1, 2000, "stalled stripe in test mode");
+    while (model.job_owed[stalled] != 0) wait_cycles(1);
+    j = model.submit_new(0, 0, 4, 3, ORDER_FRAGMENTS);
+    wait_job_state(j, JOB_CREDITED, 2000);
+    wait_cycles(30);
+    check_counters();
+    if (cpl_valid !== 1'b1 || egr_tvalid !== 1'b1 || desc_ready !== 1'b1)
+      model.fail("bench: completion, egress and descriptor ports not all busy before the test mode reset");
+
+    // rst_n alone, falling between edges, so that the next edge is the first to see it
+    @(negedge clk);
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(3);
+        model.egress_ready_percent = 100;
+        model.completion_ready_percent = 100;
+        first = model.job_count;
+        for (int i = 0; i < 2 * NUM_ENGINES; i++)
+          void'(model.submit_new(model.rand_range(0, 1), 0, model.rand_range(1, 4), model.rand_range(1, 4), ORDER_RANDOM, -1, 1'b1));
+      end
+    join
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after the test mode core reset");
+    apb_expect(REG_RECON_OWED_LIMIT, 32'(RECON_OWED_LIMIT_RESET), 32'h0000_0FFF, "RECON_OWED_LIMIT after the test mode core reset");
+    check_counters();
+    wait_all_credited(first, first + 2 * NUM_ENGINES - 1);
+    for (int i = first; i < model.job_count; i++) model.release_job(i);
+    wait_until_done(10000, "traffic after the test mode core reset");
+  endtask
+
   // MAIN
   initial begin : main
     $timeformat(-9, 3, " ns", 0);
@@ -1186,6 +1361,7 @@ module pequin_ece_tb;
     endcase
 
     if (test_name == "core_reset") random_start();
+    else if (test_name == "test_mode") minimum_resets();
     else power_up();
 
     case (test_name)
@@ -1200,6 +1376,7 @@ module pequin_ece_tb;
       "core_reset": run_resets_in_traffic();
       "apb_reset": run_apb_resets();
       "priority": run_priority();
+      "test_mode": run_test_mode();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -606,7 +606,7 @@ package pequin_ece_tb_pkg;
       beat = egress_index % 16;
       slot = job_slot[j];
       expected_user = {job_tag[j], 2'(row), 4'(beat)};
-      if (egress_index == 0) job_first_egress_cycle[j] = cycle;
+      if (egress_index == 0 && job_first_egress_cycle[j] < 0) job_first_egress_cycle[j] = cycle;
       if (job_owed[j] != 0)
         fail($sformatf("egress beat of tag 0x%02h while it still owes %0d beats", job_tag[j], job_owed[j]));
       if (user !== expected_user)

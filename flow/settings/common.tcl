@@ -18,17 +18,22 @@ set sequential_vt RVT
 set logic_vts {LVT RVT SLVT}
 set slow_corner SS
 
-proc slow_liberty {} {
-  global kit_lib_dir sequential_vt logic_vts slow_corner
-  set files [list $kit_lib_dir/asap7sc7p5t_SEQ_${sequential_vt}_${slow_corner}_nldm_220123.lib]
+proc corner_liberty {corner} {
+  global kit_lib_dir sequential_vt logic_vts
+  set files [list $kit_lib_dir/asap7sc7p5t_SEQ_${sequential_vt}_${corner}_nldm_220123.lib]
   foreach vt $logic_vts {
     lappend files \
-      $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_${slow_corner}_nldm_220122.lib.gz \
-      $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_${slow_corner}_nldm_211120.lib.gz \
-      $kit_lib_dir/asap7sc7p5t_AO_${vt}_${slow_corner}_nldm_211120.lib.gz \
-      $kit_lib_dir/asap7sc7p5t_OA_${vt}_${slow_corner}_nldm_211120.lib.gz
+      $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $kit_lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $kit_lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
   }
   return $files
+}
+
+proc slow_liberty {} {
+  global slow_corner
+  return [corner_liberty $slow_corner]
 }
 
 # Fractional drives (*xp*) have poor pin access on ASAP7 and cannot hold the
