@@ -45,3 +45,9 @@ scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain by reset_sync"
+
+# GOALS
+# The interleaved fragment order is held to the same bar as the workload.
+[[goal]]
+figure = "bench_interleaved_bytes_per_cycle"
+min = 32.0

@@ -159,6 +159,8 @@ module pequin_ece_tb;
   int watched_job = -1;                     // stripe whose gaps between egress beats are measured
   longint watched_last = 0;
   int watched_gap = 0;
+  int flood_watch_tag = -1;             // tag whose accepted beats are timed
+  longint flood_accept_cycles[$];
 
   // CORE CLOCK EDGE
   // Outputs are sampled at the rising edge and inputs change through nonblocking assignments after it
@@ -274,6 +276,7 @@ module pequin_ece_tb;
     if (desc_valid && desc_ready === 1'b1) model.take_descriptor();
 
     if (ing_tvalid && ing_tready === 1'b1) begin
+      if (int'(ing_tuser[15:8]) == flood_watch_tag) flood_accept_cycles.push_back(model.cycle);
       model.judge_beat(ing_tuser, ing_tdata);
       model.ing_busy = 1'b0;
     end
@@ -709,6 +712,7 @@ module pequin_ece_tb;
     int first;
     longint ready_cycle;
     longint presented;
+    int flood_taken;
     model.egress_ready_percent = 100;
     model.completion_ready_percent = 100;
     model.dma_mode = DMA_RANDOM;
@@ -735,6 +739,8 @@ module pequin_ece_tb;
 
     watched_job = waiting;
     watched_gap = 0;
+    flood_watch_tag = model.job_tag[flood];
+    flood_accept_cycles.delete();
     model.inject_queue.push_back({model.job_tag[waiting], 4'd1, 4'd15});
     for (int f = 1; f < 16; f++)
       for (int b = 0; b < 16; b++) model.inject_queue.push_back({model.job_tag[flood], 4'(f), 4'(b)});
@@ -742,6 +748,18 @@ module pequin_ece_tb;
     ready_cycle = model.job_last_beat_cycle[waiting] + 1;
     presented = model.job_first_egress_cycle[waiting];
     watched_job = -1;
+    flood_watch_tag = -1;
+
+    // word_hold rises only once a request has waited 16 cycles, and no request reaches the engine before the
+    // stripe owes nothing, so for 18 cycles from then the flooded engine still starts a beat every four cycles.
+    // Its two staging entries were empty, so the port takes two beats at once and then one every four cycles:
+    // at least 5 in the window, where an early hold leaves 4 or fewer.
+    flood_taken = 0;
+    foreach (flood_accept_cycles[i])
+      if (flood_accept_cycles[i] >= ready_cycle && flood_accept_cycles[i] < ready_cycle + 18) flood_taken++;
+    $display("drain bound: %0d beats of the other context taken in the 18 cycles after the stripe owed nothing", flood_taken);
+    if (flood_taken < 5)
+      model.fail($sformatf("the flooded engine took %0d beats in the 18 cycles after a drain became ready, not 5", flood_taken));
     $display("drain bound: engine %0d, first parity beat %0d cycles after the stripe owed nothing, at most %0d cycles between its beats, %0d beats of the other context left",
              model.job_engine[waiting], presented - ready_cycle, watched_gap, model.inject_queue.size());
     if (presented - ready_cycle > DRAIN_BOUND_CYCLES)
