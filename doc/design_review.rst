@@ -21,10 +21,12 @@ that covers it. Bench runs are named by their ``+test`` argument.
        that finish together drain one after another in job order, and all
        but the first stall, for about 27 bytes per cycle.
      - high
-     - Engines are granted round-robin and grants are spaced by 16 m cycles,
-       so each drain meets the read-free cycles of its own engine. The
-       ingress protocol is part of the interface specification. The bar is
-       32.0 bytes per cycle in the steady state.
+     - Engines are granted round-robin and grants are spaced by 16 (m + 1)
+       cycles, so each drain meets the read-free cycles of its own engine. A
+       drain starts as soon as its stripe owes no beats, and waits only for
+       a beat of its own offset. The ingress protocol is part of the
+       interface specification. The bar is 32.0 bytes per cycle in the
+       steady state, and the workload run measures 32.00.
      - ``workload`` (FIGURE ingress_bytes_per_cycle), ``lockstep``,
        ``interleaved``
    * - R2

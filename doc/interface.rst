@@ -548,7 +548,7 @@ Drain requests. The engine queues up to eight requests and answers each with
 one ``drain_valid`` beat, in request order. A request is served in a cycle in
 which the engine's accumulate pipeline reads no bank, and only once no word
 of that context remains in the engine's pipeline. When the oldest request has
-waited 16 cycles, ``word_hold`` rises until it is served. At the top level
+waited 16 cycles, and not before, ``word_hold`` rises until it is served. At the top level
 this bounds the drain: even with its engine saturated by beats of its other
 context, a stripe that is ready to drain, with egress and completions free,
 presents its first parity beat on egress within 40 cycles. The top keeps at

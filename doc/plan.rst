@@ -429,10 +429,10 @@ Outline. The core is sized from the synthesized area at 52% utilization:
 
    * - item
      - area (um2)
-   * - top level's own cells (28,590)
-     - 4,371
-   * - engine cells, 4 x 7,997
-     - 4,124
+   * - top level's own cells (28,845)
+     - 4,443
+   * - engine cells, 4 x 7,952
+     - 4,147
    * - 16 fakeregfile_128x64
      - 4,494
    * - 2 fakeregfile_64x64
@@ -440,10 +440,10 @@ Outline. The core is sized from the synthesized area at 52% utilization:
    * - 1 fakeram_256x64
      - 702
    * - total
-     - 14,160
+     - 14,254
 
-At 52% this asks for 27,231 um2, which as a 4:1 core is 330 by 82.5 um. We
-round to 6,120 sites by 306 rows, 27,304 um2 (51.9%).
+At 52% this asks for 27,412 um2, which as a 4:1 core is 331 by 82.8 um. We
+take 6,120 sites by 306 rows, 330.48 by 82.62 um (27,304 um2, 52.2%).
 
 Channels. We count the wires that cross the inner west engine in the top's
 RTL: the outer engine's word link with ``word_hold`` (105), its drain side
@@ -454,10 +454,10 @@ channels need 22.5 um together. Each is 11.34 um (42 rows), which leaves
 59.94 um for the engine band.
 
 Engine outline. The engine is as tall as the band and as wide as 62%
-utilization asks. Its synthesized cells (1,031 um2), their scan flops
-(57 um2) and its four banks (1,124 um2) make 2,212 um2, so its core is
+utilization asks. Its synthesized cells (1,037 um2), their scan flops
+(57 um2) and its four banks (1,124 um2) make 2,218 um2, so its core is
 61.776 by 57.78 um (3,569 um2) inside an outline of 62.856 by 59.94 um. That
-is 60.4% at synthesis and 62.0% with scan.
+is 60.5% at synthesis and 62.1% with scan.
 
 Engine layout. The banks stand in one row 7.56 um above the engine's core
 edge. A bank has its pins on its west edge in R0 and on its east edge in MY,
@@ -476,7 +476,7 @@ West column and hub. The west column is 22.68 um wide. It holds the
 descriptor and APB port registers, the queues' logic and the APB bridge
 (about 525 um2 of cells), and the two queue memories in a column on its east
 side, in R0 so that their pins face the logic. The hub takes the remaining
-56.38 um. Its logic (about 4,080 um2, mostly the ingress staging entries and
+56.38 um. Its logic (about 4,100 um2, mostly the ingress staging entries and
 the egress buffer) is more than the column holds at this utilization, so the
 placer spreads it into both channels beside the hub, which also brings the
 staging registers toward the word links. The coefficient memory stands in
@@ -516,7 +516,7 @@ join the M9 straps, and the M5 straps the M8 straps, through stacked vias
 with a cut pitch of 0.114 um, which keeps the V6 and V8 cuts apart. The top
 routes signals on M2 to M7.
 
-After placement the engine is at 64.8% utilization and the top, counting
-each engine by its placed content, at 58.7%. Counted with every engine's
-whole outline, as sign-off counts a hardened block, the top is at 80%.
+After placement the engine is at 65.0% utilization and the top, counting
+each engine by its placed content, at 59.6%. Counted with every engine's
+whole outline, as sign-off counts a hardened block, the top is at 80.8%.
 

@@ -109,16 +109,46 @@ timing-driven placement, and taps are not counted.
      - 1,173
      - 0.0%
    * - pequin_ece (own logic)
-     - 28,845
+     - 28,888
      - 7,593
      - 4,443
-     - 36,303
-     - 5,763
-     - 0.3%
-   * - block with E = 4
-     - 60,653
-     - 10,725
-     - 8,590
-     - 71,267
-     - 10,455
+     - 36,342
+     - 5,765
      - 0.2%
+   * - block with E = 4
+     - 60,696
+     - 10,725
+     - 8,591
+     - 71,306
+     - 10,457
+     - 0.2%
+
+E = 3 would come nearer the planned 50,000 cells (about 52,700), but it
+could carry at most 24 bytes per cycle against the goal of 32.0 and would
+not have the 19 macros of the requirements, so E stays at 4. The design
+plan, section "Sizing", gives the reasoning.
+
+Bench runs that decided something
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - workload (bytes per cycle)
+     - lockstep
+     - interleaved
+     - beat latency (cycles)
+     - record
+   * - drain after the last beat leaves staging, grants 16 m apart
+     - 28.59
+     - 27.12
+     - 26.39
+     - 9
+     - drain-start
+   * - drain from the first read-free cycle, grants 16 (m + 1) apart
+     - 32.00
+     - 27.12
+     - 26.37
+     - 9
+     - drain-start

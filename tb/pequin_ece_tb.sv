@@ -758,6 +758,13 @@ module pequin_ece_tb;
     foreach (flood_accept_cycles[i])
       if (flood_accept_cycles[i] >= ready_cycle && flood_accept_cycles[i] < ready_cycle + 18) flood_taken++;
     $display("drain bound: %0d beats of the other context taken in the 18 cycles after the stripe owed nothing", flood_taken);
+
+    // Every word of the flood needs a bank read, so the first drain read waits for word_hold. The first request
+    // reaches the engine's queue two cycles after the stripe owes nothing, waits 16 cycles there before the
+    // hold rises, and its beat then takes the 5-cycle drain path: no parity beat before 23 cycles.
+    if (presented - ready_cycle < 23)
+      model.fail($sformatf("first parity beat came %0d cycles after the stripe owed nothing, before word_hold could rise",
+                           presented - ready_cycle));
     if (flood_taken < 5)
       model.fail($sformatf("the flooded engine took %0d beats in the 18 cycles after a drain became ready, not 5", flood_taken));
     $display("drain bound: engine %0d, first parity beat %0d cycles after the stripe owed nothing, at most %0d cycles between its beats, %0d beats of the other context left",
