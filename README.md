@@ -60,9 +60,10 @@ planned 50,000 (see the plan, section "Sizing"). Known weaknesses:
 - Three mutants of the engine's drain interlock and request queue survive,
   because the hub never lets those cases arise at the top. Reset values of
   storage that no output reads also leave survivors.
-- Started from all-ones state, before reset, the bank wrapper's assertion
-  fires in a Verilator run; the sign-off runs start from zeros or random
-  state and pass.
+- In a Verilator build of our own with assertions on, started from
+  all-ones state (`+verilator+rand+reset+1`), the bank wrapper's assertion
+  fires at time 0, before reset has acted. The assertion is not yet held
+  off until the first reset.
 - The placed top is timed with the engine's placed timing model, written
   before its clock tree exists, with the clock gates taken as ideal.
 
