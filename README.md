@@ -21,9 +21,8 @@ engines), written by `flow/place.tcl`.
 The design is in its trial-netlist phase: specification, model, full RTL,
 testbench, constraints and the flow through placement exist at both levels.
 Nothing is routed yet, so the design is **not signed off**. Figures below
-come from the RTL, bench and flow of this commit, and name the run that
-made them. Timing
-figures rest on the memories' typical-only views and, at the top, on the
+come from the RTL, bench and flow of commit f53a8b4, and name the run that
+made them. Timing figures rest on the memories' typical-only views and, at the top, on the
 engine's placed timing model, so they are estimates.
 
 | target | limit | measured | run |
@@ -37,7 +36,7 @@ engine's placed timing model, so they are estimates.
 | starting utilization | 52% | 52.2% (top), 60.5% (engine, planned 60 to 65%) | `make check_floorplan` |
 | SLVT share of cells | at most 32% | 0.2% (top), 0.0% (engine) | placement report |
 | cells at synthesis | about 50,000 | 60,696 with E = 4 (28,888 top, 7,952 an engine) | `make synth` |
-| bench mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 at the top; 26 of 30 and 17 of 20 at the engine | `signoff run --only mutants` |
+| bench mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 at the top; 26 of 30 and 16 of 20 at the engine | `signoff run --only mutants` |
 | hold uncertainty 5 ps, max transition 120 ps, IR drop 3%, DRC, LVS | | not run: needs routing | |
 
 Closed: the interface specification, design plan and review table; the
