@@ -20,7 +20,7 @@ endif
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
 
-.PHONY: block_netlists synth floorplan scan pdn global_place place abstract check_floorplan ci ci_model ci_flow clean block_views
+.PHONY: block_netlists synth floorplan scan pdn global_place place cts global_route abstract check_floorplan ci ci_model ci_flow clean block_views
 
 # SYNTHESIS
 synth: block_netlists
@@ -59,6 +59,15 @@ place: global_place
 	@$(STAGE) $(OUT)/place.stamp $(OUT)/logs/place.log \
 	  $(OUT)/global_place.odb flow/place.tcl $(SESSION) -- $(OPENROAD) flow/place.tcl
 
+# CLOCK TREE AND GLOBAL ROUTE
+cts: place
+	@$(STAGE) $(OUT)/cts.stamp $(OUT)/logs/cts.log \
+	  $(OUT)/place.odb flow/cts.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/cts.tcl
+
+global_route: cts
+	@$(STAGE) $(OUT)/global_route.stamp $(OUT)/logs/global_route.log \
+	  $(OUT)/cts.odb flow/global_route.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/global_route.tcl
+
 # BLOCK VIEWS
 abstract: place
 	@for corner in SS TT FF; do \
@@ -94,7 +103,7 @@ ci_flow:
 	signoff run signoff/gf_engine.toml --early build/gf_engine/global_place.odb --out build/signoff/ci_gf_engine_early
 	signoff run signoff/pequin_ece.toml --early build/pequin_ece/synth.v --out build/signoff/ci_pequin_ece_early
 
-# Later stages (route, finish, signoff) follow place.
+# Later stages (detailed route, finish, signoff) follow global_route.
 
 clean:
 	rm -rf build/gf_engine build/pequin_ece build/kit

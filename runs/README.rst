@@ -2,11 +2,13 @@ Runs
 ====
 
 Each run below decided something, and has its record beside this file. The
-figures are at the slow corner (SS) with ideal clocks, 28 ps setup
-uncertainty and 5% OCV (10% on the memories), on the placed database. They
-rest on the memories' typical-only views and, at the top, on the engine's
-placed timing model, so they are estimates. No run has reached global
-routing, so overflow and DRC counts are not available yet.
+figures are at the slow corner (SS) with 28 ps setup uncertainty and 5% OCV
+(10% on the memories). Through placement the clocks are ideal. From the
+clock tree on they are propagated, the port budgets count from the
+registers' mean arrival, and the hold figure is the worse of SS and the fast
+corner (FF). They rest on the memories' typical-only views and, at the top,
+on the engine's placed timing model, so they are estimates. No run has
+reached detailed routing, so DRC counts are not available yet.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,36 @@ routing, so overflow and DRC counts are not available yet.
      - not routed
      - 5,763
      - top-setup-repair
+   * - clock tree, banks on the tree builder's macro tree
+     - gf_engine
+     - cts
+     - -28.4
+     - -28
+     - +8.6
+     - not routed
+     - not routed
+     - 1,284
+     - engine-cts-groute
+   * - clock tree, banks on early leaves
+     - gf_engine
+     - cts
+     - +0.7
+     - 0
+     - +11.7
+     - not routed
+     - not routed
+     - 1,224
+     - engine-cts-groute
+   * - global route with repair, current flow
+     - gf_engine
+     - global_route
+     - +3.0
+     - 0
+     - +8.8
+     - 0
+     - not routed
+     - 1,224
+     - engine-cts-groute
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults.

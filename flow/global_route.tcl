@@ -1,0 +1,55 @@
+source flow/load.tcl
+source flow/corners.tcl
+load_corners cts
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# M2 loses most of its tracks to the rails and to pin access, and M3 to the
+# vias down to it, so both are derated harder than the stock quarter.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M6 0.20
+
+set reports $out_dir/reports
+tee -file $reports/global_route_usage.txt {global_route -congestion_iterations 50 \
+  -congestion_report_file $reports/global_route_congestion.rpt -verbose}
+
+# The reference register of the port budgets is picked again on the routed
+# estimate, as sign-off picks it on the extracted layout.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_session_constraints
+report_wns
+report_tns
+
+# REPAIR
+# Routed wires cost the word link's ports a few picoseconds against the hold
+# buffers in front of their registers, so setup is repaired once more on the
+# routed estimate and the touched nets are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+tee -file $reports/global_route_usage_final.txt {global_route -end_incremental \
+  -congestion_report_file $reports/global_route_congestion_final.rpt -verbose}
+estimate_parasitics -global_routing
+
+# REPORTS
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 -scenes $slow_corner > $reports/global_route_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -digits 1 -scenes $fast_corner > $reports/global_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+
+set summary [open $reports/global_route_summary.txt w]
+write_stage_summary $summary
+write_clock_summary $summary
+close $summary
+report_wns
+report_tns
+
+write_db $out_dir/global_route.odb
+
