@@ -373,6 +373,17 @@ register resets synchronously, because no ASAP7 scan flop has an asynchronous
 reset. The engines get the core reset through one more register in the hub
 and their own input register.
 
+Clock tree. The tree is built from BUFx12 and BUFx8 in RVT, with clock
+wires estimated on M5. The memory macros have a hold time of 50 ps on every
+input, so they are clocked from leaves that arrive earlier than the
+registers that drive them: their clock pins are taken off the clock before
+the tree is built, and each macro then gets its own BUFx12, fed from the
+point of the ungated tree that puts it about 50 ps ahead of the registers'
+mean arrival. This covers the macros' hold without delay chains. Port
+budgets count from that mean arrival, so the SDC is read again once the tree
+exists. In the engine the tree reaches the registers at 251 to 291 ps at SS
+and the banks at 207 to 210 ps (engine global route).
+
 Clock gates (``clock_gate``, test enable from ``scan_en``) cover each engine's
 datapath registers and each context's state. The synchronous reset is ORed
 into every gate's enable, so a gated register is cleared by reset.
