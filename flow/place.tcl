@@ -3,6 +3,12 @@ load_checkpoint global_place
 release_scan_enable
 
 # REPAIR
+# Synthesis maps every constant to one tie cell, which then drives the write
+# masks of whole banks. repair_design leaves tie nets alone, so each load
+# gets a tie cell of its own beside it first.
+repair_tie_fanout -separation 1 [get_lib_pins $tie_high_cell/H]
+repair_tie_fanout -separation 1 [get_lib_pins $tie_low_cell/L]
+
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design

@@ -103,7 +103,7 @@ reached detailed routing, so DRC counts are not available yet.
      - not routed
      - 1,224
      - engine-cts-groute
-   * - global route with repair, current flow
+   * - global route with repair
      - gf_engine
      - global_route
      - +3.0
@@ -112,6 +112,16 @@ reached detailed routing, so DRC counts are not available yet.
      - 0
      - not routed
      - 1,224
+     - engine-cts-groute
+   * - a tie cell for each load, current flow
+     - gf_engine
+     - global_route
+     - +3.8
+     - 0
+     - +8.5
+     - 0
+     - not routed
+     - 1,235
      - engine-cts-groute
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan

@@ -126,14 +126,30 @@ buffers and ended at +3.0 ps, with hold still met at FF.
 
 On four threads ``cts`` takes 42 s and ``global_route`` 34 s.
 
+Tie cells
+---------
+
+These runs showed one TIEHIx1 driving the ``wmask_in`` pins of three banks
+(192 pins at 25 fF), with slews up to 1,045 ps against the 120 ps limit,
+from placement on. Synthesis maps every constant to one tie cell, and
+``repair_design`` leaves tie nets alone. The placement stage now gives each
+load its own tie cell first:
+
+::
+
+   [INFO RSZ-0042] Inserted 256 tie TIEHIx1_ASAP7_75t_R instances.
+   [INFO RSZ-0042] Inserted 2 tie TIELOx1_ASAP7_75t_R instances.
+
+The electrical reports of placement, ``cts`` and ``global_route`` are then
+empty. After global route the engine reads setup +3.8 ps (TNS 0) at SS, hold
++25.1 ps at SS and +8.5 ps at FF, with no overflow and 65,418 um of wire.
+
 Open points
 -----------
 
 - No detailed route was run, so there are no DRC counts, and sign-off was
   not run on either new stage.
-- One TIEHIx1 drives the ``wmask_in`` pins of three banks (192 pins at
-  25 fF). Its slew (up to 1,045 ps) breaks the 120 ps limit from placement
-  on, and ``repair_design`` skips tie nets.
+
 - The banks have only a typical view, so their FF hold rests on the SDC's
   10% derate.
 - The congestion heat map could not be saved from a batch session (the

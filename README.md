@@ -22,10 +22,10 @@ The design is in its trial-netlist phase: specification, model, full RTL,
 testbench, constraints and the flow through placement exist at both levels,
 and the engine runs on through its clock tree and global route. Nothing is
 detail-routed yet, so the design is **not signed off**. The figures below
-come from the RTL and bench of commit f53a8b4 and the flow of commit
-d446273, and each names the run that made it. Timing figures rest on the
-memories' typical-only views and, at the top, on the engine's placed timing
-model, so they are estimates.
+come from the RTL and bench of commit f53a8b4 and the flow of the commit
+that gives each tie load its own cell, and each names the run that made it.
+Timing figures rest on the memories' typical-only views and, at the top, on
+the engine's placed timing model, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,10 +39,10 @@ model, so they are estimates.
 | SLVT share of cells | at most 32% | 0.2% (top), 0.0% (engine) | placement report |
 | cells at synthesis | about 50,000 | 60,696 with E = 4 (28,888 top, 7,952 an engine) | `make synth` |
 | bench mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 at the top; 26 of 30 and 16 of 20 at the engine | `signoff run --only mutants` |
-| engine after clock tree and global route, SS setup / FF hold | WNS at least 0 | +3.0 ps (TNS 0) / +8.8 ps | `make LEVEL=gf_engine global_route` |
+| engine after clock tree and global route, SS setup / FF hold | WNS at least 0 | +3.8 ps (TNS 0) / +8.5 ps | `make LEVEL=gf_engine global_route` |
 | engine global-route overflow | none | none (M2 46%, M3 42% used) | `make LEVEL=gf_engine global_route` |
-| engine hold buffers | at most 10% of cell area | 418, 2.5% | `make LEVEL=gf_engine cts` |
-| max transition 120 ps | every pin | missed on the banks' wmask_in tie net (up to 1,045 ps) | engine placement report |
+| engine hold buffers | at most 10% of cell area | 421, 2.5% | `make LEVEL=gf_engine cts` |
+| max transition 120 ps | every pin | engine: met after global route; top: 112 pins over at placement, worst 196 ps | placement and global-route reports |
 | IR drop 3%, DRC, LVS, sign-off timing | | not run: needs detailed routing | |
 
 Closed: the interface specification, design plan and review table; the
@@ -57,9 +57,9 @@ the bench; coverage (from RTL freeze on); the interleaved-order throughput
 (26.37 against 32.0, listed in `signoff/pending`); the cell count above the
 planned 50,000 (see the plan, section "Sizing"). Known weaknesses:
 
-- One tie cell drives the write masks of three banks (192 pins), which
-  breaks the 120 ps slew limit; repair_design does not buffer tie nets. A
-  tie cell for each bank, in the flow, is the next fix.
+- The top's placed netlist has 112 pins over the 120 ps slew limit (worst
+  196 ps, on an engine's scan output and on buffers that placement
+  inserted), left for the repair after its clock tree.
 - The congestion of the top's channels rests on the wire count alone. A
   trial global route of the top was stopped after 25 minutes, so there is no
   overflow figure or congestion map yet.
