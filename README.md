@@ -22,8 +22,8 @@ The design is in its trial-netlist phase: specification, model, full RTL,
 testbench, constraints and the flow through placement exist at both levels,
 and the engine runs on through its clock tree and global route. Nothing is
 detail-routed yet, so the design is **not signed off**. The figures below
-come from the RTL and bench of commit f53a8b4 and the flow of the commit
-that gives each tie load its own cell, and each names the run that made it.
+come from the RTL and bench of commit f53a8b4 and the flow of commit
+8425f92, and each names the run that made it.
 Timing figures rest on the memories' typical-only views and, at the top, on
 the engine's placed timing model, so they are estimates.
 
