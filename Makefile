@@ -14,13 +14,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # The top places the engine from its abstract and reads its timing model.
 ifeq ($(LEVEL),pequin_ece)
 BLOCK_NETLISTS := build/gf_engine/synth.v
-BLOCK_VIEWS := build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib
+BLOCK_VIEWS := build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib build/gf_engine/gf_engine_fast.lib \
+  build/gf_engine/reports/final_summary.txt
 endif
 
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
 
-.PHONY: block_netlists synth floorplan scan pdn global_place place cts global_route abstract check_floorplan ci ci_model ci_flow clean block_views
+.PHONY: block_netlists synth floorplan scan pdn global_place stitch place cts global_route route finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
 
 # SYNTHESIS
 synth: block_netlists
@@ -55,9 +56,13 @@ global_place: pdn
 	@$(STAGE) $(OUT)/global_place.stamp $(OUT)/logs/global_place.log \
 	  $(OUT)/pdn.odb flow/global_place.tcl $(SESSION) -- $(OPENROAD) flow/global_place.tcl
 
-place: global_place
+stitch: global_place
+	@$(STAGE) $(OUT)/stitch.stamp $(OUT)/logs/stitch.log \
+	  $(OUT)/global_place.odb flow/stitch.tcl $(SESSION) -- $(OPENROAD) flow/stitch.tcl
+
+place: stitch
 	@$(STAGE) $(OUT)/place.stamp $(OUT)/logs/place.log \
-	  $(OUT)/global_place.odb flow/place.tcl $(SESSION) -- $(OPENROAD) flow/place.tcl
+	  $(OUT)/stitch.odb flow/place.tcl $(SESSION) -- $(OPENROAD) flow/place.tcl
 
 # CLOCK TREE AND GLOBAL ROUTE
 cts: place
@@ -68,12 +73,50 @@ global_route: cts
 	@$(STAGE) $(OUT)/global_route.stamp $(OUT)/logs/global_route.log \
 	  $(OUT)/cts.odb flow/global_route.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/global_route.tcl
 
+# DETAILED ROUTE AND FINISH
+route: global_route
+	@$(STAGE) $(OUT)/route.stamp $(OUT)/logs/route.log \
+	  $(OUT)/global_route.odb flow/route.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/route.tcl
+
+finish: route
+	@$(STAGE) $(OUT)/finish.stamp $(OUT)/logs/finish.log \
+	  $(OUT)/route.odb flow/finish.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/finish.tcl
+
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach name,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+ifeq ($(LEVEL),pequin_ece)
+BLOCK_GDS := build/gf_engine/6_final.gds
+endif
+
+gds: finish
+	@$(STAGE) $(OUT)/gds.stamp $(OUT)/logs/gds.log \
+	  $(OUT)/6_final.def $(BLOCK_GDS) $(BLOCK_VIEWS) flow/stream.sh -- \
+	  flow/stream.sh $(LEVEL) $(OUT)/6_final.def $(OUT)/6_final.gds \
+	  $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(BLOCK_VIEWS)) -- $(CELL_GDS) $(BLOCK_GDS)
+
 # BLOCK VIEWS
-abstract: place
+# Written from the routed block, one corner a session.
+abstract: finish
 	@for corner in SS TT FF; do \
 	  $(STAGE) $(OUT)/abstract_$$corner.stamp $(OUT)/logs/abstract_$$corner.log \
-	    $(OUT)/place.odb flow/abstract.tcl $(SESSION) -- env VIEW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
+	    $(OUT)/6_final.odb $(OUT)/6_final.spef flow/abstract.tcl $(SESSION) -- env VIEW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
+HANDOFF := $(OUT)/handoff
+handoff: gds abstract
+	@mkdir -p $(HANDOFF)
+	@for mode in func shift; do \
+	  $(STAGE) $(OUT)/handoff_$$mode.stamp $(OUT)/logs/handoff_$$mode.log \
+	    $(OUT)/6_final.odb $(OUT)/6_final.spef flow/handoff.tcl $(SESSION) -- env SIGNOFF_MODE=$$mode $(OPENROAD) flow/handoff.tcl || exit 1; \
+	done
+	cp $(OUT)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(OUT)/6_final.v $(HANDOFF)/$(LEVEL).v
+	cp $(OUT)/6_final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(OUT)/$(LEVEL).lef $(foreach view,slow typical fast,$(OUT)/$(LEVEL)_$(view).lib) $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # CHECKS
 CHECK_STAGE ?= place
@@ -85,7 +128,7 @@ check_floorplan: $(CHECK_STAGE)
 # The model's tests, the bench and its mutants at both levels, the engine
 # through global placement with the floorplan check, and the early sign-off
 # of each level's constraints. The three groups run side by side.
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
 	@$(MAKE) --no-print-directory -j 4 ci_model ci_function_pequin_ece ci_function_gf_engine ci_flow
@@ -97,13 +140,12 @@ ci_function_%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/ci_$*
 
 ci_flow:
-	@$(MAKE) --no-print-directory LEVEL=gf_engine check_floorplan CHECK_STAGE=global_place
-	@$(MAKE) --no-print-directory LEVEL=gf_engine abstract
+	@$(MAKE) --no-print-directory LEVEL=gf_engine check_floorplan CHECK_STAGE=stitch
 	@$(MAKE) --no-print-directory LEVEL=pequin_ece synth
 	signoff run signoff/gf_engine.toml --early build/gf_engine/global_place.odb --out build/signoff/ci_gf_engine_early
 	signoff run signoff/pequin_ece.toml --early build/pequin_ece/synth.v --out build/signoff/ci_pequin_ece_early
 
-# Later stages (detailed route, finish, signoff) follow global_route.
+
 
 clean:
 	rm -rf build/gf_engine build/pequin_ece build/kit

@@ -382,5 +382,90 @@ foreach item $left_out {
 result [expr {![llength $unexpected]}] non_scan_flops \
   "[llength $left_out] left out (reset synchronizers only) [lrange $unexpected 0 2]"
 
+# CHAINS
+# Each of this level's scan inputs is followed from flop to flop, through the
+# buffers that hold repair may have put on the way, to its scan output. A
+# chain must reach its own output, hold no more than max_chain flops, and
+# together the chains must hold every scan flop.
+set max_chain 600
+
+proc next_stage {net} {
+  global scan_flop
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets] && $i < 64} {incr i} {
+    set current [lindex $nets $i]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $scan_flop && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+        return [list port $index]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set on_chains {}
+set chain_faults {}
+set chain_count 0
+set longest 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    lappend chain_faults "scan_in\[$index\] unconnected"
+    continue
+  }
+  if {[llength [lsearch -all -inline -regexp [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 1]]} continue
+  set length 0
+  set end {}
+  while {1} {
+    lassign [next_stage $net] kind item
+    if {$kind eq "flop"} {
+      if {[dict exists $on_chains [$item getName]]} {
+        set end "loops at [$item getName]"
+        break
+      }
+      dict set on_chains [$item getName] 1
+      incr length
+      set net [[$item findITerm QN] getNet]
+    } elseif {$kind eq "port"} {
+      set end $item
+      break
+    } else {
+      set end "broken after $length flops"
+      break
+    }
+  }
+  incr chain_count
+  set longest [expr {max($longest, $length)}]
+  if {$end ne $index} {
+    lappend chain_faults "chain $index ends at $end"
+  } elseif {$length > $max_chain} {
+    lappend chain_faults "chain $index holds $length flops"
+  } elseif {$length == 0} {
+    lappend chain_faults "chain $index is empty"
+  }
+}
+set off_chain [expr {$scan - [dict size $on_chains]}]
+result [expr {$chain_count > 0 && ![llength $chain_faults] && $off_chain == 0}] scan_chains \
+  "$chain_count chains, longest $longest, $off_chain scan flops off the chains [lrange $chain_faults 0 2]"
+
 puts "$failures misses"
 exit [expr {$failures > 0}]

@@ -12,7 +12,7 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 proc load_corners {stage} {
-  global out_dir slow_corner fast_corner kit_lib_dir macro_names
+  global out_dir slow_corner fast_corner kit_lib_dir macro_names block_views
   read_db $out_dir/$stage.odb
   define_corners $slow_corner $fast_corner
   foreach corner [list $slow_corner $fast_corner] {
@@ -21,6 +21,9 @@ proc load_corners {stage} {
     }
     foreach name $macro_names {
       read_liberty -corner $corner $kit_lib_dir/$name.lib
+    }
+    foreach {name lef lib} $block_views {
+      read_liberty -corner $corner [block_liberty $lib $corner]
     }
   }
   read_session_constraints
@@ -60,11 +63,11 @@ proc write_stage_summary {channel} {
 }
 
 # Register arrivals come from the signoff helpers, which leave out the clock
-# gates and the banks. The banks' own arrival is listed beside them.
+# gates, memories and blocks. Those early sinks are listed beside them.
 proc write_clock_summary {channel} {
-  global slow_corner fast_corner macro_names
+  global slow_corner fast_corner early_sinks
   sta::worst_slack_cmd max
-  set registers [dict get [::clock_arrival::latencies $macro_names] core_clk]
+  set registers [dict get [::clock_arrival::latencies [dict keys $early_sinks]] core_clk]
   foreach corner [list $slow_corner $fast_corner] {
     set times {}
     dict for {pin corners} $registers {
@@ -75,11 +78,14 @@ proc write_clock_summary {channel} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $channel "register_latency_${corner}_ps [format {%.1f %.1f %.1f} $low $mean $high]"
     puts $channel "register_skew_${corner}_ps [format %.1f [expr {$high - $low}]]"
-    set banks {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk"] {
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      lappend banks [format %.1f [expr {[dict get $arrivals core_clk $corner] * 1e12}]]
+    dict for {master entry} $early_sinks {
+      set latencies {}
+      set pin [lindex $entry 0 0]
+      foreach cell [get_cells -filter "ref_name == $master"] {
+        set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [get_full_name $cell]/$pin] vertices] 0] rise 1]
+        lappend latencies [format %.1f [expr {[dict get $arrivals core_clk $corner] * 1e12}]]
+      }
+      puts $channel "${master}_latency_${corner}_ps $latencies"
     }
-    puts $channel "bank_latency_${corner}_ps $banks"
   }
 }

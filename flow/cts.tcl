@@ -5,13 +5,19 @@ load_corners place
 set_dont_use $dont_use_cells
 
 # CLOCK TREE
-# BUFx8 and BUFx12 hold the 120 ps slew limit at SS over the engine's span.
-# The tree is built with the banks off the clock, because the builder would
-# give them a macro tree of their own. They are hung on it afterwards.
+# BUFx8 and BUFx12 hold the 120 ps slew limit at SS over the block's span.
+# The tree is built with the memories and hardened blocks off the clock,
+# because the builder would give them a macro tree of their own. They are
+# hung on it afterwards.
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-foreach bank [get_cells -filter "ref_name == fakeregfile_128x64"] {
-  foreach pin {rclk wclk} {
-    [[sta::sta_to_db_inst $bank] findITerm $pin] disconnect
+set early_masters [dict keys $early_sinks]
+set early_pins {}
+foreach master $early_masters {
+  foreach cell [get_cells -filter "ref_name == $master"] {
+    set inst [sta::sta_to_db_inst $cell]
+    foreach pin [lindex [dict get $early_sinks $master] 0] {
+      [$inst findITerm $pin] disconnect
+    }
   }
 }
 
@@ -21,16 +27,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
   -sink_clustering_enable -dont_use_dummy_load
 
-# BANK CLOCKS
-# Each bank gets a buffer of its own, fed from the ungated tree where the
-# clock arrives ahead of the registers by bank_lead, so the banks are clocked
-# early against the flops that drive them and their 50 ps hold is mostly met
-# by skew. Nets behind a clock gate are left out, because the banks run on the
-# free clock. The tap is chosen twice, first with a guess of the buffer's
-# delay and then with the delay measured on each bank.
-set bank_lead 50e-12
-set bank_buffer_guess 40e-12
-set bank_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+# EARLY SINKS
+# Each memory or block gets a buffer of its own, fed from the ungated tree
+# where the clock arrives ahead of the registers by its lead. A memory's lead
+# meets most of its 50 ps hold by skew. A block's lead is its own insertion
+# delay, so that its registers are clocked with the top's. Nets behind a
+# clock gate are left out, because these sinks run on the free clock. The tap
+# is chosen twice, first with a guess of the buffer's delay and then with the
+# delay measured on each sink.
+set buffer_guess 40e-12
+set early_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc clock_arrival {pin} {
   global slow_corner
@@ -41,33 +49,37 @@ proc clock_arrival {pin} {
   return [dict get $arrivals core_clk $slow_corner]
 }
 
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Every buffer's output net and the clock port's net are taps, located at
+# their driver.
 proc clock_taps {} {
+  global block
   set gated_nets {}
   foreach gate [get_cells -filter "ref_name =~ ICG*"] {
     lappend gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
   }
   set taps {}
   foreach buffer [get_cells -filter "ref_name =~ BUFx*"] {
-    if {[string match bank_clock_buffer_* [get_full_name $buffer]]} continue
+    if {[string match early_clock_buffer_* [get_full_name $buffer]]} continue
     set output [lindex [get_pins [get_full_name $buffer]/Y] 0]
     set net [get_full_name [get_nets -of_objects $output]]
-    set behind_gate 0
-    foreach gated $gated_nets {
-      if {[string match *$gated $net]} {
-        set behind_gate 1
-      }
-    }
+    if {$net in $gated_nets} continue
     set arrival [clock_arrival $output]
-    if {$behind_gate || $arrival eq ""} continue
-    set box [[sta::sta_to_db_inst $buffer] getBBox]
-    lappend taps [list $net $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$arrival eq ""} continue
+    lappend taps [list $net $arrival {*}[box_center [[sta::sta_to_db_inst $buffer] getBBox]]]
   }
+  set port [$block findBTerm clk]
+  set input [lindex [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"] 0]
+  lappend taps [list [[$port getNet] getName] [clock_arrival $input] {*}[box_center [$port getBBox]]]
   return $taps
 }
 
 # One picosecond counts as much as one micron of feed.
 proc best_tap {taps target x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  global dbu
   set best {}
   set best_cost 1e9
   foreach tap $taps {
@@ -75,11 +87,22 @@ proc best_tap {taps target x y} {
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     set cost [expr {abs($arrival - $target) * 1e12 + $distance}]
     if {$cost < $best_cost} {
-      set best [list $net $arrival]
+      set best $tap
       set best_cost $cost
     }
   }
   return $best
+}
+
+proc block_insertion {master} {
+  global block_reports slow_corner
+  set report [open [dict get $block_reports $master]]
+  set text [read $report]
+  close $report
+  if {![regexp -line "^register_latency_${slow_corner}_ps \\S+ (\\S+) \\S+$" $text -> mean]} {
+    error "no register latency for $master"
+  }
+  return [expr {$mean * 1e-12}]
 }
 
 set_propagated_clock [all_clocks]
@@ -87,53 +110,69 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set leaf_sum 0.0
 set leaf_count 0
-dict for {pin corners} [dict get [::clock_arrival::latencies $macro_names] core_clk] {
+dict for {pin corners} [dict get [::clock_arrival::latencies $early_masters] core_clk] {
   set leaf_sum [expr {$leaf_sum + [dict get $corners $slow_corner]}]
   incr leaf_count
 }
 set leaf_mean [expr {$leaf_sum / $leaf_count}]
 set taps [clock_taps]
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set banks {}
+set sinks {}
 set index 0
-foreach bank [get_cells -filter "ref_name == fakeregfile_128x64"] {
-  set macro [sta::sta_to_db_inst $bank]
-  set read_box [[$macro findITerm rclk] getBBox]
-  set write_box [[$macro findITerm wclk] getBBox]
-  set x [expr {([$read_box xMin] + [$write_box xMax]) / 2}]
-  set y [expr {([$read_box yMin] + [$write_box yMax]) / 2}]
-  lassign [best_tap $taps [expr {$leaf_mean - $bank_lead - $bank_buffer_guess}] $x $y] tap
+foreach master $early_masters {
+  lassign [dict get $early_sinks $master] pins lead
+  if {$lead eq "block"} {
+    set lead [block_insertion $master]
+  } else {
+    set lead [expr {$lead * 1e-12}]
+  }
+  foreach cell [get_cells -filter "ref_name == $master"] {
+    set macro [sta::sta_to_db_inst $cell]
+    set boxes [lmap pin $pins {[$macro findITerm $pin] getBBox}]
+    set x [expr {([[lindex $boxes 0] xMin] + [[lindex $boxes end] xMax]) / 2}]
+    set y [expr {([[lindex $boxes 0] yMin] + [[lindex $boxes end] yMax]) / 2}]
+    set target [expr {$leaf_mean - $lead}]
+    lassign [best_tap $taps [expr {$target - $buffer_guess}] $x $y] tap tap_arrival tap_x tap_y
 
-  set buffer [odb::dbInst_create $block $bank_buffer_master bank_clock_buffer_$index]
-  set bank_net [odb::dbNet_create $block bank_clk_$index]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $tap]
-  [$buffer findITerm Y] connect $bank_net
-  [$macro findITerm rclk] connect $bank_net
-  [$macro findITerm wclk] connect $bank_net
+    set buffer [odb::dbInst_create $block $early_buffer_master early_clock_buffer_$index]
+    set sink_net [odb::dbNet_create $block early_clk_$index]
+    $sink_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $tap]
+    [$buffer findITerm Y] connect $sink_net
+    foreach pin $pins {
+      [$macro findITerm $pin] connect $sink_net
+    }
 
-  # Beside the pin edge, in the strip kept free for hold buffers.
-  set macro_box [$macro getBBox]
-  set side [expr {2 * $x < [$macro_box xMin] + [$macro_box xMax] ? -1 : 1}]
-  $buffer setLocation [expr {$x + $side * round(1.0 * $dbu)}] $y
-  $buffer setPlacementStatus PLACED
-  lappend banks [list $bank $buffer $x $y]
-  incr index
+    # A memory's buffer stands beside its pin edge, in the strip kept free
+    # for hold buffers. A block's buffer stands at the tap, so that it drives
+    # the long feed into the block.
+    if {[lindex [dict get $early_sinks $master] 1] eq "block"} {
+      set place_x $tap_x
+      set place_y $tap_y
+    } else {
+      set macro_box [$macro getBBox]
+      set side [expr {2 * $x < [$macro_box xMin] + [$macro_box xMax] ? -1 : 1}]
+      set place_x [expr {$x + $side * round(1.0 * $dbu)}]
+      set place_y $y
+    }
+    $buffer setLocation $place_x $place_y
+    $buffer setPlacementStatus PLACED
+    lappend sinks [list $cell [lindex $pins 0] $buffer $x $y $target]
+    incr index
+  }
 }
 detailed_placement
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-foreach entry $banks {
-  lassign $entry bank buffer x y
-  set name [get_full_name $bank]
-  set delay [expr {[clock_arrival [get_pins $name/rclk]] - [clock_arrival [sta::find_pin [$buffer getName]/A]]}]
-  set tap [best_tap $taps [expr {$leaf_mean - $bank_lead - $delay}] $x $y]
+foreach entry $sinks {
+  lassign $entry cell pin buffer x y target
+  set name [get_full_name $cell]
+  set delay [expr {[clock_arrival [get_pins $name/$pin]] - [clock_arrival [sta::find_pin [$buffer getName]/A]]}]
+  set tap [best_tap $taps [expr {$target - $delay}] $x $y]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [$block findNet [lindex $tap 0]]
-  puts "bank $name clocked from [lindex $tap 0], tap at [format %.1f [expr {[lindex $tap 1] * 1e12}]] ps, buffer [format %.1f [expr {$delay * 1e12}]] ps, registers at [format %.1f [expr {$leaf_mean * 1e12}]] ps"
+  puts "$name clocked from [lindex $tap 0], tap at [format %.1f [expr {[lindex $tap 1] * 1e12}]] ps, buffer [format %.1f [expr {$delay * 1e12}]] ps, target [format %.1f [expr {$target * 1e12}]] ps, registers at [format %.1f [expr {$leaf_mean * 1e12}]] ps"
 }
 
 # REPAIR

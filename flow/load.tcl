@@ -23,6 +23,12 @@ proc read_views {} {
   }
 }
 
+# A block's views are named by corner beside the slow one.
+proc block_liberty {slow_lib corner} {
+  set view [dict get {SS slow TT typical FF fast} $corner]
+  return [regsub {_slow\.lib$} $slow_lib _$view.lib]
+}
+
 # The standard cells go first, so the session takes their units (ps, fF).
 proc read_timing {} {
   global kit_lib_dir macro_names block_views slow_corner
@@ -36,7 +42,7 @@ proc read_timing {} {
     read_liberty $kit_lib_dir/$name.lib
   }
   foreach {name lef lib} $block_views {
-    read_liberty $lib
+    read_liberty [block_liberty $lib $::timing_corner]
   }
 }
 

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_checkpoint global_place
+load_checkpoint stitch
 release_scan_enable
 
 # REPAIR

@@ -1,4 +1,4 @@
-include = "signoff/pequin_ece.limits.toml"
+include = ["signoff/pequin_ece.limits.toml", "signoff/pequin_ece_coverage.toml"]
 design = "designs/pequin_ece.json"
 patience = 4
 

@@ -137,6 +137,15 @@ module pequin_ece_tb;
     .scan_out          (scan_out)
   );
 
+  // The design's own assertions judge state that a reset has defined, so
+  // they are held off until the first reset has been released.
+  initial begin : assertions_after_reset
+    $assertoff(0, dut);
+    @(negedge rst_n);
+    @(posedge rst_n);
+    $asserton(0, dut);
+  end
+
   // The test mode run holds scan_mode at 1 from time 0
   initial scan_mode = $test$plusargs("test=test_mode") ? 1'b1 : 1'b0;
 
@@ -175,6 +184,13 @@ module pequin_ece_tb;
         ing_tdata <= {8{model.rand32()}};
         egr_tready <= model.rand_bit();
         cpl_ready <= model.rand_bit();
+      end else if (scan_en) begin
+        // Outputs belong to the chains while shifting, so nothing is judged and every port stays idle
+        desc_valid <= 1'b0;
+        ing_tvalid <= 1'b0;
+        egr_tready <= 1'b0;
+        cpl_ready <= 1'b0;
+        scan_in <= SCAN_CHAINS'(model.rand32());
       end else if (!rst_n) begin
         core_reset_edges++;
         since_rise = 0;
@@ -1372,6 +1388,36 @@ module pequin_ece_tb;
     wait_all_credited(first, first + 2 * NUM_ENGINES - 1);
     for (int i = first; i < model.job_count; i++) model.release_job(i);
     wait_until_done(10000, "traffic after the test mode core reset");
+    scan_shift_recovery();
+  endtask
+
+  // A shift hands state and the macros' pins to the chains and opens every clock gate. Both resets at their
+  // minimum lengths must then give an idle block again, and the coefficient sets are loaded anew because the
+  // shift may have written the memories.
+  task automatic scan_shift_recovery();
+    if (model.drain_list.size() != 0 || model.completion_list.size() != 0) model.fail("stripes left undrained before the scan shift");
+    check_counters();
+    apb_expect(REG_STATUS, 32'h0, 32'h03FF_7F7F, "STATUS before the scan shift");
+    apb_expect(REG_OWED, 32'h0, 32'h0FFF_0FFF, "OWED before the scan shift");
+
+    @(negedge clk);
+    scan_en = 1'b1;
+    wait_cycles(48);
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    minimum_resets();
+
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after a scan shift and both resets");
+    apb_expect(REG_RECON_OWED_LIMIT, 32'(RECON_OWED_LIMIT_RESET), 32'h0000_0FFF, "RECON_OWED_LIMIT after a scan shift and both resets");
+    apb_expect(REG_STATUS, 32'h0, 32'h03FF_7F7F, "STATUS after a scan shift and both resets");
+    apb_expect(REG_OWED, 32'h0, 32'h0FFF_0FFF, "OWED after a scan shift and both resets");
+    check_counters();
+    load_random_matrix(0, 16);
+    for (int f = 0; f < 16; f++) coef_check(0, f);
+    for (int i = 0; i < 2 * NUM_ENGINES; i++)
+      void'(model.submit_new(model.rand_range(0, 1), 0, model.rand_range(1, 16), model.rand_range(1, 4), ORDER_RANDOM));
+    wait_until_done(10000, "traffic after a scan shift and both resets");
   endtask
 
   // MAIN

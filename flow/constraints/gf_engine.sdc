@@ -37,19 +37,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-set word_link [get_ports {word_valid word_context word_beat[*] word_lane[*] word_data[*] word_coef[*]}]
+set word_link [get_ports {word_context word_beat[*] word_lane[*] word_data[*] word_coef[*]}]
+set word_valid [get_ports word_valid]
 set hub_inputs [get_ports {rst_n drain_req_* drain_release_*}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set engine_outputs [get_ports {word_hold drain_valid drain_data[*]}]
 
 if {$mode eq "shift"} {
-  set_input_delay {*}$core -max 4000 [concat $word_link $hub_inputs $scan_inputs]
+  set_input_delay {*}$core -max 4000 [concat $word_link $word_valid $hub_inputs $scan_inputs]
   set_output_delay {*}$core -max 4000 [concat $engine_outputs [get_ports scan_out[*]]]
 } else {
   set_input_delay {*}$core -max 700 $word_link
+
+  # word_valid also enables the input register's clock gate, which is
+  # clocked one gated subtree ahead of the registers, so it is given less.
+  set_input_delay {*}$core -max 640 $word_valid
   set_input_delay {*}$core -max 350 [concat $hub_inputs $scan_inputs]
   set_output_delay {*}$core -max 450 $engine_outputs
   set_output_delay {*}$core -max 350 [get_ports scan_out[*]]
 }
-set_input_delay {*}$core -min 0 [concat $word_link $hub_inputs $scan_inputs]
+set_input_delay {*}$core -min 0 [concat $word_link $word_valid $hub_inputs $scan_inputs]
 set_output_delay {*}$core -min 0 [concat $engine_outputs [get_ports scan_out[*]]]

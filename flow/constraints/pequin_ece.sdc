@@ -21,7 +21,12 @@ if {$mode eq "shift"} {
 # ELECTRICAL
 set_max_transition 120 [current_design]
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# The block's timing view is written without a port driver, because the
+# model would otherwise count the driver into every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # DERATES
 set_timing_derate -early 0.95

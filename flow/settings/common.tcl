@@ -53,6 +53,7 @@ set macro_names {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
 # SCAN
 set plain_flop DFFHQNx1_ASAP7_75t_R
 set scan_flop SDFHx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # FLOORPLAN
 set site asap7sc7p5t

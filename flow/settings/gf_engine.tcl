@@ -36,8 +36,11 @@ set pin_sides {
 # POWER GRID
 set supply_pin_layer M6
 set grid_rails {M1 0.018 M2 0.018}
+# The M5 straps start 3.1 um in, which keeps every pair at least 2 um clear
+# of the banks' pin edges (8.90, 23.06, 39.79 and 53.95 um). Nearer pairs and
+# their via stacks left the router no way into the pins (DRT-0255).
 set grid_straps {
-  {M5 0.120 0.072 4.320 1.000}
+  {M5 0.120 0.072 4.320 3.100}
   {M6 0.288 0.096 5.400 1.350}
 }
 set grid_connects {{{M1 M2}} {{M2 M5}} {{M5 M6}}}
@@ -48,3 +51,9 @@ set macro_connects {
 # PLACEMENT
 set unstitched_scan_outputs {scan_out\[*\]}
 set placement_density 0.70
+
+# CLOCK TREE
+# Memories hung on the tree by hand: clock pins and lead in ps.
+set early_sinks {
+  fakeregfile_128x64 {{rclk wclk} 50}
+}

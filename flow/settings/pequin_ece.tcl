@@ -76,3 +76,13 @@ set macro_connects {
 # PLACEMENT
 set unstitched_scan_outputs {scan_out\[*\]}
 set placement_density 0.60
+
+# CLOCK TREE
+# Memories and blocks hung on the tree by hand: clock pins and lead in ps. A
+# block leads by its own register insertion delay, read from its report.
+set early_sinks {
+  fakeregfile_64x64 {{rclk wclk} 50}
+  fakeram_256x64 {clk 50}
+  gf_engine {clk block}
+}
+set block_reports {gf_engine build/gf_engine/reports/final_summary.txt}
