@@ -21,7 +21,7 @@ endif
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
 
-.PHONY: block_netlists synth floorplan scan pdn global_place stitch place cts global_route route finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
+.PHONY: signoff block_netlists synth floorplan scan pdn global_place stitch place cts global_route route finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
 
 # SYNTHESIS
 synth: block_netlists
@@ -123,6 +123,16 @@ CHECK_STAGE ?= place
 export CHECK_STAGE
 check_floorplan: $(CHECK_STAGE)
 	$(OPENROAD) flow/check_floorplan.tcl
+
+# OWN SIGN-OFF CHECKS
+include checks/checks.mk
+include checks/scan_shift.mk
+
+# SIGN-OFF
+# Both levels from their RTL to GDS and hand-off views, the sign-off command
+# at each level, and the own checks. It takes hours and runs outside CI.
+signoff:
+	flow/signoff.sh
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench and its mutants at both levels, the engine

@@ -373,16 +373,25 @@ register resets synchronously, because no ASAP7 scan flop has an asynchronous
 reset. The engines get the core reset through one more register in the hub
 and their own input register.
 
-Clock tree. The tree is built from BUFx12 and BUFx8 in RVT, with clock
-wires estimated on M5. The memory macros have a hold time of 50 ps on every
-input, so they are clocked from leaves that arrive earlier than the
-registers that drive them: their clock pins are taken off the clock before
-the tree is built, and each macro then gets its own BUFx12, fed from the
-point of the ungated tree that puts it about 50 ps ahead of the registers'
-mean arrival. This covers the macros' hold without delay chains. Port
-budgets count from that mean arrival, so the SDC is read again once the tree
-exists. In the engine the tree reaches the registers at 251 to 291 ps at SS
-and the banks at 207 to 210 ps (engine global route).
+Clock tree. The tree is built from BUFx12 and BUFx8 in RVT by the tree
+builder, with sink clustering and no dummy loads. Its wires are estimated on
+M5 and routed on M4 to M6 in the engine and M4 to M7 at the top, with the
+builder's non-default rule (double spacing) on the root nets. The clock
+port's net, the builder's buffers and the clock gates are the only drivers
+of clock nets. The rules it is built to are the 120 ps slew limit at SS and
+balanced arrival at every register of one level.
+
+The memory macros have a hold time of 50 ps on every input, so they are
+clocked from leaves that arrive earlier than the registers that drive them.
+Their clock pins are taken off the clock before the tree is built. Each
+macro then gets its own BUFx12, fed from the point of the ungated tree that
+puts it about 50 ps ahead of the registers' mean arrival. This covers the
+macros' hold without delay chains. At the top each engine is hung on the
+tree in the same way, ahead of the top's registers by its own register
+insertion delay, which is read from the engine's final report, so that the
+engine's registers are clocked together with the top's. Port budgets count
+from the registers' mean arrival, so the SDC is read again once the tree
+exists.
 
 Clock gates (``clock_gate``, test enable from ``scan_en``) cover each engine's
 datapath registers and each context's state. The synchronous reset is ORed
@@ -405,10 +414,19 @@ stay low 8 APB cycles, which covers its synchronizer and a core access that
 completes meanwhile, so the acknowledge toggle has settled when the APB half
 reloads its request toggle.
 
-Scan. Full scan with mux-scan flops, one chain set per clock domain, at most
-about 600 flops a chain. Each engine stitches two chains behind its own
-``scan_in`` and ``scan_out``. The RTL declares the scan ports and ties the outputs
-low; chains are stitched after placement.
+Scan. Full scan with mux-scan flops (SDFHx1, which has only an inverting
+output), one chain set per clock domain, at most about 600 flops a chain.
+The RTL declares the scan ports and ties the outputs low. Every plain flop
+is swapped for its scan twin after the floorplan, and the chains are
+stitched by location after global placement. Each clock's flops are visited
+in 5 um columns across the long side of the core, up one column and down
+the next, and the sequence is cut into chains of equal length, one chain at
+least for each clock. A synchronizer's second stage follows its first
+directly, so the chain adds no load to the first stage and never ends on
+it. Each scan output gets its own buffer beside the port. Each engine
+stitches two chains behind its own ``scan_in`` and ``scan_out`` bits
+(``2e`` and ``2e + 1`` at the top), and the top's own 16 chains use the
+remaining bits.
 
 Sizing
 ------

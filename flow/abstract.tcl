@@ -8,7 +8,11 @@ set timing_corner $::env(VIEW_CORNER)
 set view [dict get {SS slow TT typical FF fast} $timing_corner]
 load_checkpoint 6_final
 read_spef $out_dir/6_final.spef
-set_propagated_clock [all_clocks]
+
+# The port budgets count from the registers' mean arrival on the extracted
+# layout, so the constraints are read again once the SPEF is in.
+set ::clock_tree_built 1
+read_constraints
 
 # The model keeps the arcs of scan_en for the top's shift mode. It carries
 # no derates, because the top derates the block's arcs as its own cells.

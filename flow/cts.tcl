@@ -54,22 +54,30 @@ proc box_center {box} {
 }
 
 # Every buffer's output net and the clock port's net are taps, located at
-# their driver.
+# their driver. A buffer whose input is driven, through buffers, by a clock
+# gate is left out.
+proc behind_gate {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
 proc clock_taps {} {
   global block
-  set gated_nets {}
-  foreach gate [get_cells -filter "ref_name =~ ICG*"] {
-    lappend gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
-  }
   set taps {}
   foreach buffer [get_cells -filter "ref_name =~ BUFx*"] {
-    if {[string match early_clock_buffer_* [get_full_name $buffer]]} continue
-    set output [lindex [get_pins [get_full_name $buffer]/Y] 0]
-    set net [get_full_name [get_nets -of_objects $output]]
-    if {$net in $gated_nets} continue
-    set arrival [clock_arrival $output]
-    if {$arrival eq ""} continue
-    lappend taps [list $net $arrival {*}[box_center [[sta::sta_to_db_inst $buffer] getBBox]]]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {[string match early_clock_buffer_* [$inst getName]] || [behind_gate $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    set arrival [clock_arrival [lindex [get_pins [get_full_name $buffer]/Y] 0]]
+    if {$net eq "NULL" || $arrival eq ""} continue
+    lappend taps [list [$net getName] $arrival {*}[box_center [$inst getBBox]]]
   }
   set port [$block findBTerm clk]
   set input [lindex [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"] 0]

@@ -26,7 +26,8 @@ write_spef $out_dir/6_final.spef
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $out_dir/6_final.spef
 }
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_session_constraints
 
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

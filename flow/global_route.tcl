@@ -27,8 +27,10 @@ report_tns
 # Routed wires cost the word link's ports a few picoseconds against the hold
 # buffers in front of their registers, so setup is repaired once more on the
 # routed estimate and the touched nets are routed again.
+# Slews are kept 10% inside the limit, because extraction after detailed
+# routing reads a little above the global route's estimate.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

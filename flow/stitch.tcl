@@ -100,22 +100,64 @@ proc compare_keys {a b} {
   return [expr {$step_a < $step_b ? -1 : $step_a > $step_b}]
 }
 
+# CHAIN ENDS
+# The last flop of each chain is the free flop of its clock nearest to the
+# chain's scan output, taken out of the sequence before it is cut. Only the
+# scan output has a functional budget (the scan input and the SI pins are
+# held by scan_en), so the long link into that flop costs nothing outside
+# shift mode.
+proc port_location {name} {
+  global block
+  return [box_center [[$block findBTerm $name] getBBox]]
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set chains {}
 set port_index 0
 foreach name $clock_names {
   set keyed {}
   set second_stages {}
+  set synchronizers {}
   foreach inst [dict get $flops_by_clock $name] {
     set inst_name [$inst getName]
     if {[regexp {^(.*)second_stage(.*)$} $inst_name -> prefix suffix]} {
       set first [$block findInst ${prefix}first_stage$suffix]
       if {$first ne "NULL" && [$first getMaster] eq $scan_master} {
         dict set second_stages [$first getName] $inst
+        dict set synchronizers $inst_name 1
+        dict set synchronizers [$first getName] 1
         continue
       }
     }
     lappend keyed [list [serpentine_key $inst] $inst]
   }
+
+  set count [dict get $chain_counts $name]
+  set ends {}
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [port_location scan_out\[[lindex $chain_ports [expr {$port_index + $i}]]\]] port_x port_y
+    set best -1
+    set best_distance 0
+    set position 0
+    foreach entry $keyed {
+      set inst [lindex $entry 1]
+      if {![dict exists $synchronizers [$inst getName]]} {
+        lassign [location $inst] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+      }
+      incr position
+    }
+    lappend ends [lindex $keyed $best 1]
+    set keyed [lreplace $keyed $best $best]
+  }
+
   set ordered {}
   foreach entry [lsort -command compare_keys -index 0 $keyed] {
     set inst [lindex $entry 1]
@@ -125,7 +167,6 @@ foreach name $clock_names {
     }
   }
 
-  set count [dict get $chain_counts $name]
   set total [llength $ordered]
   set start 0
   for {set i 0} {$i < $count} {incr i} {
@@ -133,7 +174,8 @@ foreach name $clock_names {
     if {$end < $total && [string match *first_stage* [[lindex $ordered [expr {$end - 1}]] getName]]} {
       incr end
     }
-    lappend chains [list [lindex $chain_ports $port_index] $name [lrange $ordered $start [expr {$end - 1}]]]
+    set flops [concat [lrange $ordered $start [expr {$end - 1}]] [list [lindex $ends $i]]]
+    lappend chains [list [lindex $chain_ports $port_index] $name $flops]
     set start $end
     incr port_index
   }

@@ -50,8 +50,17 @@ set job_in [get_ports {desc_valid desc_data[*] cpl_ready}]
 set job_out [get_ports {desc_ready cpl_valid cpl_data[*]}]
 set apb_in [get_ports {apb_presetn apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set other_in [get_ports {rst_n scan_en scan_mode scan_in[*]}]
-set other_out [get_ports scan_out[*]]
+# The stitch gives chain 8, the first of the top's own chains, to the APB
+# domain's flops, so its scan ports are timed against apb_clk.
+set apb_in [concat $apb_in [get_ports {scan_in[8]}]]
+set apb_out [concat $apb_out [get_ports {scan_out[8]}]]
+set other_in [get_ports {rst_n scan_en scan_mode}]
+set other_out {}
+for {set index 0} {$index < [llength [get_ports scan_in[*]]]} {incr index} {
+  if {$index == 8} continue
+  lappend other_in [get_ports scan_in\[$index\]]
+  lappend other_out [get_ports scan_out\[$index\]]
+}
 
 if {$mode eq "shift"} {
   set_input_delay {*}$core -max 4000 [concat $ingress_in $egress_in $job_in $other_in]

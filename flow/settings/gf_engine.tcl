@@ -13,13 +13,18 @@ set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
 # Banks in one row. R0 has its pins on the west edge and MY on the east, so
-# each pair faces a logic column and the middle two stand back to back.
+# each pair faces a logic column and the middle two stand back to back. The
+# row is raised 24 nm off the row grid, which puts every data and address pin
+# on an M4 track. Bank 0 stands 24 nm east of the core edge and bank 3 24 nm
+# west of its place, so that every pin edge lies between two M5 tracks. With
+# an M5 track centred on its pins the router found no way into some of them
+# (DRT-0255).
 set macro_places {
   fakeregfile_128x64 {
-    {0.540  7.560 MY}
-    {23.058 7.560 R0}
-    {31.428 7.560 MY}
-    {53.946 7.560 R0}
+    {0.564  7.584 MY}
+    {23.058 7.584 R0}
+    {31.428 7.584 MY}
+    {53.922 7.584 R0}
   }
 }
 set macro_halo 0.540

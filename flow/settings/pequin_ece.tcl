@@ -21,19 +21,23 @@ set utilization_range {0.50 0.54}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
+# The memories stand a few nm off the row grid, which puts their pins on M4
+# tracks and keeps every pin between two M5 tracks. Each engine's corner
+# stands on the 48 nm M5 grid, so that its pins meet the top's M5 tracks, and
+# two engines of a pair are 24 nm apart for that reason.
 set macro_places {
   fakeregfile_64x64 {
-    {14.310 12.420 R0}
-    {14.310 43.200 R0}
+    {14.298 12.432 R0}
+    {14.298 43.200 R0}
   }
   fakeram_256x64 {
-    {168.750 20.790 R0}
+    {168.750 20.784 R0}
   }
   gf_engine {
-    {23.220  11.880 R0}
-    {86.076  11.880 R0}
-    {205.308 11.880 MY}
-    {268.164 11.880 MY}
+    {23.232  11.880 R0}
+    {86.112  11.880 R0}
+    {205.248 11.880 MY}
+    {268.128 11.880 MY}
   }
 }
 # Wires over the inner west engine, counted from the RTL: the outer engine's
@@ -86,3 +90,8 @@ set early_sinks {
   gf_engine {clk block}
 }
 set block_reports {gf_engine build/gf_engine/reports/final_summary.txt}
+
+# RUN
+# The top runs on eight threads, against four for the engine. Results repeat
+# exactly only at a fixed count.
+set threads 8

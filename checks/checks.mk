@@ -1,0 +1,74 @@
+# OWN CHECKS
+# The targets that sign-off does not measure. Each check prints its figures,
+# writes a one-line verdict to build/checks/NAME.txt and exits 1 on a miss,
+# 2 when it cannot run.
+SIGNOFF_OUT_gf_engine ?= build/signoff/gf_engine
+SIGNOFF_OUT_pequin_ece ?= build/signoff/pequin_ece
+CHECKS_OUT ?= build/checks
+CHECK_CASES := tests/cases/checks
+FLAT_TIMING_JOBS ?= 2
+
+OWN_CHECKS := flat_timing utilization slvt hold_buffers ir_sum reset_sim
+
+.PHONY: own_checks check_cases $(addprefix check_,$(OWN_CHECKS))
+
+check_flat_timing:
+	@rm -f $(CHECKS_OUT)/flat_timing.txt
+	python3 checks/flat_timing.py --top $(SIGNOFF_OUT_pequin_ece) --engine $(SIGNOFF_OUT_gf_engine) \
+	  --jobs $(FLAT_TIMING_JOBS) --work $(CHECKS_OUT)/flat_timing --verdict $(CHECKS_OUT)/flat_timing.txt
+
+check_utilization:
+	@rm -f $(CHECKS_OUT)/utilization.txt
+	python3 checks/utilization.py --top-netlist build/pequin_ece/synth.v --engine-netlist build/gf_engine/synth.v \
+	  --top-layout $(SIGNOFF_OUT_pequin_ece) --engine-layout $(SIGNOFF_OUT_gf_engine) \
+	  --verdict $(CHECKS_OUT)/utilization.txt
+
+check_slvt:
+	@rm -f $(CHECKS_OUT)/slvt.txt
+	python3 checks/slvt.py --top $(SIGNOFF_OUT_pequin_ece) --engine $(SIGNOFF_OUT_gf_engine) \
+	  --verdict $(CHECKS_OUT)/slvt.txt
+
+check_hold_buffers:
+	@rm -f $(CHECKS_OUT)/hold_buffers.txt
+	python3 checks/hold_buffers.py --top $(SIGNOFF_OUT_pequin_ece) --engine $(SIGNOFF_OUT_gf_engine) \
+	  --verdict $(CHECKS_OUT)/hold_buffers.txt
+
+check_ir_sum:
+	@rm -f $(CHECKS_OUT)/ir_sum.txt
+	python3 checks/ir_sum.py --top $(SIGNOFF_OUT_pequin_ece) --engine $(SIGNOFF_OUT_gf_engine) \
+	  --verdict $(CHECKS_OUT)/ir_sum.txt
+
+check_reset_sim:
+	@rm -f $(CHECKS_OUT)/reset_sim.txt
+	python3 checks/reset_sim.py --work $(CHECKS_OUT)/reset_sim --verdict $(CHECKS_OUT)/reset_sim.txt
+
+# Every check runs even after another has failed, and the verdicts are
+# listed together at the end.
+own_checks:
+	@status=0; \
+	for name in $(OWN_CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check_$$name || status=1; done; \
+	echo; \
+	for name in $(OWN_CHECKS); do cat $(CHECKS_OUT)/$$name.txt 2>/dev/null || echo "ERROR $$name: no verdict"; done; \
+	exit $$status
+
+# BAD INPUTS
+# Each check must report a miss on its case. Flat timing reads the sign-off
+# outputs of both levels with tighter constraints.
+CASE_flat_timing = python3 checks/flat_timing.py --top $(SIGNOFF_OUT_pequin_ece) --engine $(SIGNOFF_OUT_gf_engine) \
+  --sdc $(CHECK_CASES)/flat_timing_tight.sdc --modes func --corners SS,FF --jobs $(FLAT_TIMING_JOBS) \
+  --work $(CHECKS_OUT)/cases/flat_timing
+CASE_utilization = python3 checks/utilization.py --top-netlist build/pequin_ece/synth.v \
+  --engine-netlist build/gf_engine/synth.v --top-layout $(CHECK_CASES)/utilization_top_short.def \
+  --engine-layout $(CHECK_CASES)/utilization_engine.def
+CASE_slvt = python3 checks/slvt.py --top $(CHECK_CASES)/netlist_top.v --engine $(CHECK_CASES)/netlist_engine_slvt.v
+CASE_hold_buffers = python3 checks/hold_buffers.py --top $(CHECK_CASES)/netlist_top.v \
+  --engine $(CHECK_CASES)/netlist_engine_hold.v
+CASE_ir_sum = python3 checks/ir_sum.py --top $(CHECK_CASES)/ir_top --engine $(CHECK_CASES)/ir_engine
+CASE_reset_sim = python3 checks/reset_sim.py --spec $(CHECK_CASES)/reset_one_cycle.rst \
+  --work $(CHECKS_OUT)/cases/reset_sim
+
+check_cases:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@status=0; \
+	$(foreach name,$(OWN_CHECKS),checks/expect_miss.sh $(name) $(CHECKS_OUT)/cases/$(name).txt $(CASE_$(name)) || status=1;) \
+	exit $$status

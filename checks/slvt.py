@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+
+from common import BLOCK, Census, CannotRun, kit_library, netlist_of, run_check
+
+LIMIT_PCT = 32.0
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--top", required=True, help="the top's sign-off output folder, or its final netlist")
+parser.add_argument("--engine", required=True, help="the engine's sign-off output folder, or its final netlist")
+parser.add_argument("--verdict")
+options = parser.parse_args()
+
+
+def body():
+    library = kit_library()
+    top = Census(netlist_of(options.top), "pequin_ece", library)
+    engine = Census(netlist_of(options.engine), BLOCK, library)
+    copies = len(top.blocks)
+    if copies == 0:
+        raise CannotRun(f"the top's netlist places no {BLOCK}")
+
+    flavours = {}
+    for name, census in (("pequin_ece", top), (BLOCK, engine)):
+        flavours[name] = collections.Counter(flavour for *_, flavour in census.cells)
+    block = flavours["pequin_ece"] + collections.Counter({key: copies * value for key, value in flavours[BLOCK].items()})
+
+    print(f"{'level':<22} {'cells':>8} {'SLVT':>8} {'LVT':>8} {'RVT':>8} {'SLVT %':>8}")
+    for name, counts in ((f"pequin_ece", flavours["pequin_ece"]), (f"{BLOCK} (each)", flavours[BLOCK]),
+                         (f"block, {copies} engines", block)):
+        total = sum(counts.values())
+        print(f"{name:<22} {total:>8} {counts['SLVT']:>8} {counts['LVT']:>8} {counts['RVT']:>8} "
+              f"{100 * counts['SLVT'] / total:>8.2f}")
+    shares = {name: 100 * counts["SLVT"] / sum(counts.values()) for name, counts in flavours.items()}
+    share = 100 * block["SLVT"] / sum(block.values())
+    print(f"FIGURE slvt_share_pct {share:.2f}")
+
+    text = (f"{share:.2f}% of {sum(block.values())} cells are SLVT (at most {LIMIT_PCT:g}%); "
+            f"top {shares['pequin_ece']:.2f}%, engine {shares[BLOCK]:.2f}%")
+    return share <= LIMIT_PCT, text
+
+
+run_check("slvt", options.verdict, body)

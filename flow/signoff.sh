@@ -1,0 +1,30 @@
+#!/bin/bash
+set -uo pipefail
+
+# Every step runs, even after an earlier one has failed, and the run fails
+# if any step did.
+status=0
+step() {
+  echo "== $*"
+  if ! "$@"; then
+    echo "FAILED: $*"
+    status=1
+  fi
+}
+
+# LEVELS
+step make LEVEL=gf_engine handoff
+step signoff run signoff/gf_engine.toml -j 8
+step make LEVEL=pequin_ece handoff
+step signoff run signoff/pequin_ece.toml -j 8
+
+# OWN CHECKS
+step make own_checks
+step make check_scan_shift_gf_engine
+step make check_scan_shift_pequin_ece
+
+# OWN CHECKS ON BAD INPUTS
+step make check_cases
+step make check_scan_shift_case
+
+exit $status
