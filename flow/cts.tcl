@@ -193,7 +193,7 @@ read_session_constraints
 repair_clock_nets
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal {*}$setup_repair_options
 
 set before_hold {}
 foreach inst [$block getInsts] {

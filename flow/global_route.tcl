@@ -31,8 +31,8 @@ report_tns
 # routing reads a little above the global route's estimate.
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal {*}$setup_repair_options
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 tee -file $reports/global_route_usage_final.txt {global_route -end_incremental \

@@ -9,13 +9,19 @@ release_scan_enable
 repair_tie_fanout -separation 1 [get_lib_pins $tie_high_cell/H]
 repair_tie_fanout -separation 1 [get_lib_pins $tie_low_cell/L]
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. Setup repair never removes
+# buffers (skip_buffer_removal), which would take out the one behind a
+# critical input.
 set_dont_use $dont_use_cells
+buffer_ports -inputs -outputs -buffer_cell $scan_out_buffer
+
 estimate_parasitics -placement
 repair_design
 
 # A light setup repair, mostly threshold swaps, with 10 ps kept for the
 # clock tree's skew.
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal {*}$setup_repair_options
 
 # DETAILED PLACEMENT
 detailed_placement

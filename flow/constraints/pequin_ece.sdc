@@ -85,8 +85,11 @@ set_output_delay {*}$apb -min 0 $apb_out
 # RESETS
 # Both resets assert asynchronously at the clear pins of their synchronizer
 # and are released through it, so removal at those pins is no real check.
-# Recovery keeps a bound of one period of the reset's own clock.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# Recovery keeps a bound of one period of the reset's own clock beyond the
+# port's budget. The budget counts from the registers' mean clock arrival,
+# which -ignore_clock_latency leaves in, so the core reset's bound is two
+# periods.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]

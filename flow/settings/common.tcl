@@ -65,3 +65,6 @@ set tap_distance 25
 # PLACEMENT
 set driver_cell BUFx4_ASAP7_75t_R
 set threads 4
+
+# REPAIR
+set setup_repair_options {}

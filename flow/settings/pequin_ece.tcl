@@ -95,3 +95,9 @@ set block_reports {gf_engine build/gf_engine/reports/final_summary.txt}
 # The top runs on eight threads, against four for the engine. Results repeat
 # exactly only at a fixed count.
 set threads 8
+
+# REPAIR
+# Setup repair works on the worst tenth of the failing endpoints only. The
+# context gates' enables miss by far more than repair can recover, and a
+# full pass over every endpoint ran for over 40 minutes without progress.
+set setup_repair_options {-repair_tns 10}
