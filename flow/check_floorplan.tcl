@@ -421,6 +421,28 @@ proc next_stage {net} {
   return {}
 }
 
+# A scan input that reaches a hardened block, through buffers, feeds the
+# block's own chains.
+proc reaches_block {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets] && $i < 64} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set on_chains {}
 set chain_faults {}
 set chain_count 0
@@ -432,7 +454,7 @@ foreach bterm [$block getBTerms] {
     lappend chain_faults "scan_in\[$index\] unconnected"
     continue
   }
-  if {[llength [lsearch -all -inline -regexp [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 1]]} continue
+  if {[reaches_block $net]} continue
   set length 0
   set end {}
   while {1} {

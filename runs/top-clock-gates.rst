@@ -1,0 +1,52 @@
+Top clock tree and the context gates
+====================================
+
+The first clock tree of the top (a trial on the placed top, with the engine's
+views from its placed database) reached the top's registers at a mean of
+479 ps at SS. The memories were hung on the tree about 50 ps ahead of that,
+and each engine ahead of it by its own register insertion delay (248 ps):
+
+::
+
+   g_engine[0].u_engine clocked from clknet_0_clk, tap at 188.4 ps, buffer 62.0 ps, target 231.4 ps, registers at 479.2 ps
+   u_coef_store.storage.macro clocked from clknet_5_26_0_clk_regs, tap at 372.6 ps, buffer 49.8 ps, target 429.2 ps, registers at 479.2 ps
+
+Setup repair then found 2,421 failing endpoints, worst -298.8 ps, and had
+not finished its first pass after 40 minutes. The worst endpoints are the
+enables of the context table's clock gates, one for each context's 128
+state registers:
+
+::
+
+   Startpoint: u_ingress_unit.head_tag[7]_reg
+   Endpoint: u_context_table.contexts[2].state_gate.latch_gate
+   564.0 ^ u_ingress_unit.head_tag[7]_reg/CLK
+  1411.9 ^ u_context_table.contexts[2].state_gate.latch_gate/ENA
+  1178.4 ^ u_context_table.contexts[2].state_gate.latch_gate/CLK
+   -98.8   library setup time
+  -360.4   slack (VIOLATED)
+
+Cause
+-----
+
+- The enable is the beat's tag lookup itself: the head tag is compared with
+  every context's tag, the match selects the context, and the hit opens that
+  context's gate in the same cycle. The path takes 848 ps from clock to
+  ENA, 300 ps of it in repeaters across the hub.
+- Each gate sits high in the tree, 235 ps after the clock port, because its
+  128 registers are spread over the hub and need three buffer levels below
+  it. Its enable therefore has about 250 ps less than a register's data.
+- With ideal clocks the same path missed by about 30 ps only, which the
+  placement figures did not show.
+
+The placement stage cannot recover this, so it needs an RTL change: the
+gate enables must come from registers. Until that change is through layout
+the top's setup repair is limited to the worst tenth of its failing
+endpoints, so that the stage ends in minutes, and the top is taken to GDS
+with the miss to find every other failure.
+
+A second miss of the same run was the core reset's recovery bound. Its
+budget of 500 ps counts from the registers' mean arrival, which
+``set_max_delay -ignore_clock_latency`` leaves in the input delay, so the
+bound of one period was missed by 257 ps with no logic on the path. The
+bound is now two periods.

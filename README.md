@@ -99,15 +99,37 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Python 3 with pytest.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. It runs the model's tests, the bench and its mutants at both
-levels (`signoff run --only lock,design,bench,mutants`), the engine through
-global placement with the floorplan and scan check, and
-`signoff run --early` on the engine's placed database and the top's
-synthesized netlist.
+it needs. It runs the model's tests, the bench with its coverage and mutants
+at both levels (`signoff run --only lock,design,bench,coverage,mutants`),
+the engine through global placement and scan stitching with the floorplan
+and scan check, and `signoff run --early` on the engine's placed database
+and the top's synthesized netlist.
 
-    make LEVEL=gf_engine place       # engine to detailed placement
-    make LEVEL=gf_engine abstract    # engine LEF and timing views, one corner a session
-    make LEVEL=pequin_ece place      # top to detailed placement with four engines
-    make LEVEL=pequin_ece check_floorplan
+    make LEVEL=gf_engine handoff     # engine to GDS and its hand-off views
+    make LEVEL=pequin_ece handoff    # top to GDS with four engines
+    make signoff                     # both levels, sign-off at each, own checks
+
+The stages are synth, floorplan, scan, pdn, global_place, stitch, place,
+cts, global_route, route, finish (fill, extraction, `6_final.*`) and gds.
+`abstract` writes a level's LEF and its Liberty at SS, TT and FF, one corner
+a session, and `handoff` gathers GDS, LEF, Liberty, netlist, SPEF and the
+SDC of each mode in `build/LEVEL/handoff/`. Each stage reruns when the
+content of its inputs changes. `make signoff` runs the sign-off command at
+both levels and then the own checks, which the command does not make:
+
+| target | check |
+|---|---|
+| `check_flat_timing` | both levels' netlists and SPEF linked flat in OpenSTA, every mode at SS and FF |
+| `check_utilization` | synthesized area over the core against the starting 52% |
+| `check_slvt` | SLVT share of all cells of the block, at most 32% |
+| `check_hold_buffers` | hold-buffer area, at most 10% of cell area |
+| `check_ir_sum` | the top's and the engine's static drop added, at most 3% per rail |
+| `check_reset_sim` | four-state Icarus run: no control output unknown after reset |
+| `check_scan_shift_gf_engine`, `check_scan_shift_pequin_ece` | a pattern flushed through every scan chain |
+| `check_cases`, `check_scan_shift_case` | each check above refused on its bad input in `tests/cases/` |
+
+No clock-path slew script is written, because the constraints set no
+`-clock_path` transition limit and the command's electrical check reads the
+slew at every pin, clock pins included.
 
 Build output goes to `build/`, which is not committed.
