@@ -1,0 +1,17 @@
+name,figure,value
+gf_engine,bench_beat_latency_cycles,9
+gf_engine,bench_ingress_bytes_per_cycle,32
+gf_engine,bench_interleaved_bytes_per_cycle,26.37
+gf_engine,bench_lockstep_bytes_per_cycle,27.12
+gf_engine,cell_area_um2,1253.14
+gf_engine,core_area_um2,3569.42
+gf_engine,die_area_um2,3767.59
+gf_engine,excepted_endpoints,0
+gf_engine,exceptions,2
+gf_engine,hold_slack_ns,0.01021
+gf_engine,period_ns,0.943
+gf_engine,power_mw,33.3235
+gf_engine,setup_slack_ns,0.007682
+gf_engine,synth_cells,7948
+gf_engine,timed_endpoints,4298
+gf_engine,wire_length_um,52459.2
