@@ -7,8 +7,9 @@ figures are at the slow corner (SS) with 28 ps setup uncertainty and 5% OCV
 clock tree on they are propagated, the port budgets count from the
 registers' mean arrival, and the hold figure is the worse of SS and the fast
 corner (FF). They rest on the memories' typical-only views and, at the top,
-on the engine's placed timing model, so they are estimates. No run has
-reached detailed routing, so DRC counts are not available yet.
+on the engine's placed timing model, so they are estimates. From detailed
+routing on, timing is read on the extracted layout, and the DRC column
+counts the router's markers at the end of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,47 @@ reached detailed routing, so DRC counts are not available yet.
      - not routed
      - 1,235
      - engine-cts-groute
+
+   * - bank pins off the M4 grid, banks 0 and 3 on an M5 track
+     - gf_engine
+     - route (stopped, DRT-0255)
+     - +9.9
+     - 0
+     - +8.2
+     - 0
+     - stopped
+     - 1,233
+     - engine-route
+   * - bank pins on M4 tracks and between M5 tracks
+     - gf_engine
+     - finish
+     - +14.9
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - 1,234
+     - engine-route
+   * - port buffers, 10 ps hold margin at global route
+     - gf_engine
+     - finish, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,253
+     - engine-route
+   * - top clock tree, context gates' enables from a tag lookup
+     - pequin_ece
+     - cts
+     - -177.7
+     - -78,113
+     - +5.3
+     - not routed
+     - not routed
+     - 6,226
+     - top-clock-gates
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults.

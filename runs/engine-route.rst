@@ -47,3 +47,28 @@ Fix
    * - 7.584 um, pins on M4 tracks
      - 1,874
      - M2 and M3
+
+Result
+------
+
+The route converged to no markers in 20 minutes on four threads. Its first
+full sign-off run missed two items, both fixed upstream of routing:
+
+::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: word_valid
+   fail hold/shift/FF: -0.002166 ns (at least 0), scan_in[0] to drain_data[0]_reg/SI
+
+- Setup repair had taken out the buffer behind ``word_valid``. Every port
+  now gets a buffer after placement, and setup repair never removes buffers.
+- The hold margin of the global route's repair went from 5 to 10 ps.
+
+A post-route ECO stage (repair on the extracted layout, incremental global
+route and detailed route) was tried for the hold miss first. Its detailed
+route left 251,217 markers after the first pass and was stopped, so the
+stage was taken out; the flow has no ECO stage yet.
+
+The second run gave SIGNOFF PASS for gf_engine (27 checks passed, six not
+applicable), with setup slack +7.7 ps and hold slack +10.2 ps over every
+mode and corner, 33.3 mW, and static drop within the engine's 1.0% share.
+Its figures are in runs/signoff.csv.
