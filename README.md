@@ -11,21 +11,27 @@ hands stripes to four hardened GF engines, fragment data streams in as
 in ASAP7 for 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C) as a 4:1 strip with 19
 SRAM macros.
 
-![Placed top level](doc/images/pequin_ece_place.png)
+![Routed engine](doc/images/gf_engine_final.png)
 
-The picture is the placed top level (west column, two engines, hub, two
-engines), written by `flow/place.tcl`.
+The picture is the routed engine (`gf_engine`, 62.9 by 59.9 um) with its
+four partial-parity banks, written from `build/gf_engine/6_final.odb`. The
+top level has not been routed yet, so no picture of it stands here.
 
 ## Status
 
-The design is in its trial-netlist phase: specification, model, full RTL,
-testbench, constraints and the flow through placement exist at both levels,
-and the engine runs on through its clock tree and global route. Nothing is
-detail-routed yet, so the design is **not signed off**. The figures below
-come from the RTL and bench of commit f53a8b4 and the flow of commit
-8425f92, and each names the run that made it.
-Timing figures rest on the memories' typical-only views and, at the top, on
-the engine's placed timing model, so they are estimates.
+The engine is signed off at its own level: `signoff run
+signoff/gf_engine.toml` gave **SIGNOFF PASS** on the RTL, bench and flow of
+commit d9a3d89 (run recorded in `runs/signoff.csv`). The top level is
+**not signed off**. It is placed and has its clock tree, but it misses
+setup by 178 ps at the clock tree on the context gates' enables, and its
+global route had not converged when this status was written. The RTL is
+not frozen yet, because the context gates need an RTL change (design plan,
+section "Datapath and pipeline"; run record top-clock-gates).
+
+Figures of the engine are from its sign-off run. Bench figures are from the
+sign-off bench at both levels. Figures of the top are from the flow's own
+reports and are estimates: they rest on the memories' typical-only views
+and on the engine's timing model.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,48 +39,51 @@ the engine's placed timing model, so they are estimates.
 | ingress to banks, no contention | at most 9 cycles | 9 | bench `+test=latency` |
 | interleaved fragment order | 32.0 (second review, S3) | 26.37, open | bench `+test=interleaved` |
 | lockstep start | printed only | 27.12 | bench `+test=lockstep` |
-| placed setup WNS, slow corner, gf_engine | no worse than -47 ps | +130.7 ps, TNS 0 | `make LEVEL=gf_engine place` |
-| placed setup WNS, slow corner, pequin_ece | no worse than -47 ps | +6.5 ps, TNS 0 | `make LEVEL=pequin_ece place` |
-| starting utilization | 52% | 52.2% (top), 60.5% (engine, planned 60 to 65%) | `make check_floorplan` |
-| SLVT share of cells | at most 32% | 0.2% (top), 0.0% (engine) | placement report |
-| cells at synthesis | about 50,000 | 60,696 with E = 4 (28,888 top, 7,952 an engine) | `make synth` |
-| bench mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 at the top; 26 of 30 and 16 of 20 at the engine | `signoff run --only mutants` |
-| engine after clock tree and global route, SS setup / FF hold | WNS at least 0 | +3.8 ps (TNS 0) / +8.5 ps | `make LEVEL=gf_engine global_route` |
-| engine global-route overflow | none | none (M2 46%, M3 42% used) | `make LEVEL=gf_engine global_route` |
-| engine hold buffers | at most 10% of cell area | 421, 2.5% | `make LEVEL=gf_engine cts` |
-| max transition 120 ps | every pin | engine: met after global route; top: 112 pins over at placement, worst 196 ps | placement and global-route reports |
-| IR drop 3%, DRC, LVS, sign-off timing | | not run: needs detailed routing | |
+| coverage, lines and branches | at least 90% | engine 100% and 100%; top 100% and 100% with one exclusion | `signoff run --only coverage` |
+| bench mutants | 26 of 30, 14 of 20 | engine 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants` |
+| engine setup and hold, every mode and corner | at least 0 | +7.7 ps setup (func, SS), +10.2 ps hold (func, FF) | engine sign-off |
+| engine IR drop | at most 1.0% (its share of 3%) | 0.54% on VDD and VSS | engine sign-off |
+| engine DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | engine sign-off |
+| engine max transition 120 ps | every pin | met | engine sign-off |
+| engine power, top workload | printed only | 33.3 mW (29.0 mW in the banks, estimates) | engine sign-off |
+| top setup after clock tree, SS | at least 0 | -177.7 ps, TNS -78,113 ps, open | `build/pequin_ece/reports/cts_summary.txt` |
+| top hold after clock tree, FF | at least 0 | +5.3 ps | same |
+| starting utilization | 52% | 52.2% (block), 60.5% (engine alone) | `make check_floorplan` |
+| SLVT share of cells | at most 32% | 0.06% (engine, routed) | `make check_slvt` |
+| hold buffers | at most 10% of cell area | engine 2.9% (routed), top 2.1% (clock tree) | `make check_hold_buffers`, cts report |
+| cells at synthesis | about 50,000 | 60,680 with E = 4 (28,888 top, 7,948 an engine) | synthesis |
+| top IR drop, DRC, LVS, sign-off timing | | not run: the top is not routed | |
 
-Closed: the interface specification, design plan and review table; the
-reference model and its tests; the RTL of every unit; the bench with twelve
-runs; constraints by mode at both levels; the flow through placement with
-the floorplan and scan check; early sign-off of both levels' constraints;
-the engine's clock tree and global route.
+Closed: the engine's layout and its sign-off; scan chains stitched by
+location at both levels with a scan shift simulation that passes on the
+routed engine; the own checks and their bad inputs; coverage in CI;
+hand-off views of the engine.
 
-Open: detailed routing, the top's clock tree, scan stitching, parasitic timing, power and IR
-drop, DRC and LVS at both levels, and with them every sign-off check past
-the bench; coverage (from RTL freeze on); the interleaved-order throughput
-(26.37 against 32.0, listed in `signoff/pending`); the cell count above the
-planned 50,000 (see the plan, section "Sizing"). Known weaknesses:
+Open:
 
-- The top's placed netlist has 112 pins over the 120 ps slew limit (worst
-  196 ps, on an engine's scan output and on buffers that placement
-  inserted), left for the repair after its clock tree.
-- The congestion of the top's channels rests on the wire count alone. A
-  trial global route of the top was stopped after 25 minutes, so there is no
-  overflow figure or congestion map yet.
+- The top's route, GDS and full sign-off, with the flat timing, summed IR
+  drop, SLVT and hold-buffer checks that need it.
+- The context gates' enables (-178 ps at SS after the clock tree) and the
+  top's register skew of 204 ps at SS, which the gates' deep subtrees cause.
+- RTL freeze with the fixed outline; it waits for the context gate change.
+- The interleaved-order throughput (26.37 against 32.0), listed in
+  `signoff/pending`; the cell count above the planned 50,000 (design plan,
+  section "Sizing").
+- A post-route ECO stage: a first trial left 251,217 router markers and was
+  taken out (run record engine-route).
+
+Known weaknesses:
+
+- The top's global route runs long: with 20 congestion iterations it had
+  not finished after 25 minutes, so the channels' overflow is not measured.
 - The bench measures the ingress-to-bank latency through the drain, which
-  the engine holds until the last word of the beat is written. It cannot see
-  the banks directly.
-- Three mutants of the engine's drain interlock and request queue survive,
-  because the hub never lets those cases arise at the top. Reset values of
-  storage that no output reads also leave survivors.
-- In a Verilator build of our own with assertions on, started from
-  all-ones state (`+verilator+rand+reset+1`), the bank wrapper's assertion
-  fires at time 0, before reset has acted. The assertion is not yet held
-  off until the first reset.
-- The placed top is timed with the engine's placed timing model, written
-  before its clock tree exists, with the clock gates taken as ideal.
+  the engine holds until the last word of the beat is written.
+- Mutants of the engine's drain interlock and of storage reset values that
+  no output reads survive, because the hub never lets those cases arise.
+- The design's assertions are held off in the bench until the first reset
+  is released, so a fault before that is not seen.
+- The scan shift simulation checks each chain's length, ends and polarity,
+  not the order of its flops, and does not catch a scan enable stuck high.
 
 ## Layout of the repository
 
@@ -87,6 +96,7 @@ planned 50,000 (see the plan, section "Sizing"). Known weaknesses:
 | `flow/` | Yosys and OpenROAD scripts, one per stage; settings and constraints |
 | `designs/`, `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table and records of the runs that decided something |
+| `checks/` | own sign-off checks: flat timing, utilization, SLVT, hold buffers, IR sum, reset and scan shift simulations |
 | `tests/cases/` | inputs that the project's own checks are shown to fail on |
 
 ## Tools
