@@ -166,6 +166,17 @@ counts the router's markers at the end of detailed routing.
      - 6,226
      - top-clock-gates
 
+   * - top global route, channels of 11.34 um
+     - pequin_ece
+     - global_route (stopped)
+     - -177.7
+     - -78,113
+     - +5.3
+     - 84,342 tracks
+     - not routed
+     - 6,226
+     - top-global-route
+
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults.
 

@@ -24,7 +24,8 @@ signoff/gf_engine.toml` gave **SIGNOFF PASS** on the RTL, bench and flow of
 commit d9a3d89 (run recorded in `runs/signoff.csv`). The top level is
 **not signed off**. It is placed and has its clock tree, but it misses
 setup by 178 ps at the clock tree on the context gates' enables, and its
-global route had not converged when this status was written. The RTL is
+global route does not converge: the channels overflow by 84,342 tracks,
+mostly over the two west engines (run record top-global-route). The RTL is
 not frozen yet, because the context gates need an RTL change (design plan,
 section "Datapath and pipeline"; run record top-clock-gates).
 
@@ -61,8 +62,9 @@ hand-off views of the engine.
 
 Open:
 
-- The top's route, GDS and full sign-off, with the flat timing, summed IR
-  drop, SLVT and hold-buffer checks that need it.
+- The top's floorplan channels, then its route, GDS and full sign-off,
+  with the flat timing, summed IR drop, SLVT and hold-buffer checks that
+  need it. `make signoff` has not been run as a whole.
 - The context gates' enables (-178 ps at SS after the clock tree) and the
   top's register skew of 204 ps at SS, which the gates' deep subtrees cause.
 - RTL freeze with the fixed outline; it waits for the context gate change.
@@ -74,8 +76,9 @@ Open:
 
 Known weaknesses:
 
-- The top's global route runs long: with 20 congestion iterations it had
-  not finished after 25 minutes, so the channels' overflow is not measured.
+- The channel widths of the floorplan rest on a wire count that left out
+  the hub's own wiring in the channels; the top's global route shows that
+  they are too narrow.
 - The bench measures the ingress-to-bank latency through the drain, which
   the engine holds until the last word of the beat is written.
 - Mutants of the engine's drain interlock and of storage reset values that
