@@ -48,8 +48,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - A reset in mid-traffic does not reach registers behind a closed clock
        gate. A context stays busy and stale touched bits add onto old parity.
      - high
-     - The synchronous reset is ORed into every gate enable. The gate's latch
-       cycle counts in the minimum reset length.
+     - The synchronous reset is ORed into every gate enable, through one
+       register for the context gates. The gate's latch cycle and that
+       register count in the minimum reset length.
      - ``core_reset``, four-state reset simulation
    * - R5
      - A reset of one clock domain alone replays the last APB access or

@@ -104,11 +104,12 @@ A beat is captured in the ingress port buffer at the end of cycle 0.
      - beat into the two-entry port buffer
    * - 1
      - lookup
-     - tag against 2E contexts; sequence check; owed counts; coefficient address
+     - tag against 2E contexts; sequence check; coefficient address
        {matrix, f[3:1]} to coef_ram; beat into a staging entry of its engine
    * - 2
      - coefficients
-     - four bytes of the macro word picked by f[0] into the staging entry
+     - four bytes of the macro word picked by f[0] into the staging entry;
+       owed count, next-beat count and error flag of the context written
    * - 3 to 6
      - word link
      - word j of the head staging entry, with its coefficients, through a mux
@@ -125,6 +126,24 @@ The budget has no spare cycle, so no stage may be added on this path. A
 staging entry is busy from the end of cycle 1 to the end of cycle 6, five
 cycles, while each engine must take a beat every four cycles at full rate.
 Each engine therefore has two staging entries, used in turn.
+
+Context update. The lookup result is registered in the context table and
+written into the context in cycle 2, so that every context's clock gate
+opens on a register. The tag compare of the lookup is too deep to reach a
+gate's enable in the same cycle, because the gate is clocked ahead of the
+registers it drives. The next beat's lookup, in cycle 2, must still see the
+first beat's effect, so two values are forwarded:
+
+- ``context_owes`` of a context with a registered beat shows whether it owes
+  more than that beat, so a beat that follows the last owed one is dropped.
+- The ingress unit keeps the registered beat's context, fragment and next
+  beat index, and a lookup of that context and fragment compares against
+  them instead of the table's count.
+
+Only these two are read by a lookup. The error flag and the class counts are
+read later and need no forwarding. A grant, a release and a registered beat
+never meet on one context, because a grant takes a free context and a
+context is released only after it owes nothing.
 
 In the engine, the four products of word ``w = 4b + j`` go to rows ``p = 0 to
 3``, and row ``p`` is kept in bank ``(j + p) mod 4`` at address ``{slot, p, b}``.
@@ -180,8 +199,9 @@ a push in this cycle). desc_port to apb_bridge: ``desc_error_pulse``.
 desc_queue to credit_arbiter: ``head_valid``, ``head_data[63:0]`` (registered),
 ``pop``; ``level[6:0]`` to apb_bridge.
 
-credit_arbiter to context_table: ``grant_valid``, ``grant_context[3:0]``,
-``grant_data[63:0]`` (the descriptor), registered in the arbiter. Back from
+credit_arbiter to context_table: ``grant_select[2E-1:0]`` (one-hot over the
+contexts, 0 when there is no grant) and ``grant_data[63:0]`` (the
+descriptor), registered in the arbiter. Back from
 context_table, registered: ``context_busy[2E-1:0]``, ``context_tags[8*2E-1:0]``,
 ``encode_owed[11:0]``, ``recon_owed[11:0]``. From apb_bridge:
 ``recon_owed_limit[11:0]``.
@@ -189,9 +209,9 @@ context_table, registered: ``context_busy[2E-1:0]``, ``context_tags[8*2E-1:0]``,
 context_table to ingress_unit and merge_unit: the context state, registered
 (valid, tag, class, matrix, k, m, job id, owed count, next-beat counts, error
 flag). ingress_unit updates the next-beat count, owed count and error flag of
-the context it matched, through ``beat_valid``, ``beat_context``,
-``beat_fragment``, ``beat_accepted``. context_table drives the credit to the
-ingress port register.
+the context it matched, through ``beat_context``, ``beat_fragment`` and
+``beat_accepted``. context_table drives the credit to the ingress port
+register.
 
 ingress_unit to coef_store: ``lookup_valid``, ``lookup_addr[7:0]``, and next
 cycle ``lookup_data[63:0]``. coef_store gives ``lookup_stall`` (registered): the
@@ -201,7 +221,8 @@ ingress_unit to merge_unit: ``staged_valid``, ``staged_context`` and
 ``staged_beat`` for each of the 2E staging entries (entry ``2e + i`` of engine
 ``e``), so that a drain request can wait for a beat of its offset. ingress_unit to apb_bridge: ``drop_pulse``.
 
-merge_unit to context_table: ``release_valid``, ``release_context[3:0]``.
+merge_unit to context_table: ``release_select[2E-1:0]`` (one-hot, 0 when
+there is no release).
 context_table to merge_unit: ``grant`` events for the job-order list.
 
 apb_bridge to coef_store: ``coef_req`` (level until ``coef_done``),
@@ -212,8 +233,13 @@ context_table
 ~~~~~~~~~~~~~
 
 Each context's state sits behind its own clock gate, which opens for a
-grant, a lookup update or a release of that context, and for reset. The
-state leaves the table straight from its registers:
+grant, a registered beat or a release of that context, and for reset. The
+enable is an OR of four registers, with no decoder: the context's bit of
+``grant_select``, of ``release_select`` and of the beat register, and the
+table's own copy of the reset. The reset tree is too slow for a gate that is
+clocked ahead of its registers, so the gates take the reset from that copy,
+and gated state is cleared from the second reset cycle on. The state leaves
+the table straight from its registers, except ``context_owes``:
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +255,7 @@ state leaves the table straight from its registers:
    * - ``context_owes``
      - 2E
      - ingress, merge
-     - context still owes beats
+     - context still owes beats once its registered beat is counted
    * - ``context_tags``, ``context_job``, ``context_class``
      - 8, 16, 1 per context
      - arbiter, ingress, merge
@@ -252,21 +278,25 @@ state leaves the table straight from its registers:
      - pulse in the cycle after the context is written
 
 The credit pulse is also the grant event of the job-order list. A grant
-decided in cycle t is registered in the arbiter (``grant_valid`` in t + 1),
+decided in cycle t is registered in the arbiter (``grant_select`` in t + 1),
 written into the context at the end of t + 1, and reaches
-``ing_credit_valid`` in t + 3. The class counts take a looked-up beat off one
-cycle after the lookup, to keep the class select off the lookup path.
+``ing_credit_valid`` in t + 3. The class counts take a beat off from the beat
+register, in the same cycle as its context.
 
 ingress_unit
 ~~~~~~~~~~~~
 
-``beat_context`` is one-hot over the contexts and ``beat_accepted`` holds the
-sequence result of every context, so that the table needs neither an encoder
-nor a decoder on the lookup path. A context updates when ``beat_valid`` and its
-bit of ``beat_context`` are 1: the owed count falls by one, and either the
-count of ``beat_fragment`` rises (its ``beat_accepted`` bit is 1) or the error
-flag is set. The head beat's tag, fragment and beat index have a register of
-their own beside the two port entries, so the lookup starts from flops.
+``beat_context`` is one-hot over the contexts (all 0 when no beat enters
+staging), and ``beat_accepted`` holds the sequence result of every context,
+so that the table needs neither an encoder nor a decoder on the lookup path.
+The table registers the three, and a context whose registered bit of
+``beat_context`` is 1 updates at the end of the next cycle. Its owed count
+falls by one, and either the count of ``beat_fragment`` rises (its
+``beat_accepted`` bit is 1) or the error flag is set. The ingress unit keeps
+its own register of an accepted beat's context, fragment and beat index plus
+one, which stands in for the table's count in the next lookup. The head
+beat's tag, fragment and beat index have a register of their own beside the
+two port entries, so the lookup starts from flops.
 
 A staging entry stops counting in ``staged_valid`` in the cycle in which its
 last word is on the link, so a drain request registered then reaches the
@@ -282,14 +312,14 @@ decision, while the head is still the granted descriptor. The arbiter keeps
 its own registered copy of ``context_busy``, ``context_tags`` and of the
 comparison of ``recon_owed`` with ``recon_owed_limit``, because the table
 stands in the hub. A released context is therefore seen free two cycles after
-``release_valid``. The grant spacing covers the lag after a grant.
+``release_select``. The grant spacing covers the lag after a grant.
 
 merge_unit
 ~~~~~~~~~~
 
 The merge unit takes ``credit_valid`` and ``credit_context`` as the grant
-events of its job-order list. ``release_valid`` and ``release_context``, and
-the engine's ``drain_release_valid`` and ``drain_release_context``, are
+events of its job-order list. ``release_select``, and the engine's
+``drain_release_valid`` and ``drain_release_context``, are
 registered in the cycle after the completion is accepted. ``drain_req_context``,
 ``drain_req_row`` and ``drain_req_beat`` are the same for every engine, and
 only ``drain_req_valid`` selects it.
@@ -395,7 +425,8 @@ exists.
 
 Clock gates (``clock_gate``, test enable from ``scan_en``) cover each engine's
 datapath registers and each context's state. The synchronous reset is ORed
-into every gate's enable, so a gated register is cleared by reset.
+into every gate's enable, so a gated register is cleared by reset. The
+context gates take it through one register of the table.
 
 APB bridge. The APB half captures the access and toggles a request flag. The
 core half sees the synchronized toggle, performs the access, stores read
@@ -407,12 +438,12 @@ core's reset state is synchronized into the APB domain; an access meeting it
 ends with ``PSLVERR``.
 
 Minimum reset lengths. ``rst_n`` must stay low 32 core cycles: four for the
-synchronizer and its two plain flops, two to reach the engines, one for the
-clock gates' latch, and enough for the APB half to see the core reset (two
-APB cycles, 10 ns, plus one for an access in progress). ``apb_presetn`` must
-stay low 8 APB cycles, which covers its synchronizer and a core access that
-completes meanwhile, so the acknowledge toggle has settled when the APB half
-reloads its request toggle.
+synchronizer and its two plain flops, two to reach the engines, two for the
+context gates' reset register and the gates' latch, and enough for the APB
+half to see the core reset (two APB cycles, 10 ns, plus one for an access in
+progress). ``apb_presetn`` must stay low 8 APB cycles, which covers its
+synchronizer and a core access that completes meanwhile, so the acknowledge
+toggle has settled when the APB half reloads its request toggle.
 
 Scan. Full scan with mux-scan flops (SDFHx1, which has only an inverting
 output), one chain set per clock domain, at most about 600 flops a chain.

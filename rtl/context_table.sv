@@ -6,17 +6,14 @@ module context_table #(
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  input  logic                          grant_valid,
-  input  logic [3:0]                    grant_context,
+  input  logic [2*NUM_ENGINES-1:0]      grant_select,       // one-hot, 0 when no grant
   input  logic [63:0]                   grant_data,
 
-  input  logic                          beat_valid,
-  input  logic [2*NUM_ENGINES-1:0]      beat_context,       // one-hot
+  input  logic [2*NUM_ENGINES-1:0]      beat_context,       // one-hot, 0 when no beat
   input  logic [3:0]                    beat_fragment,
   input  logic [2*NUM_ENGINES-1:0]      beat_accepted,      // in sequence, per context
 
-  input  logic                          release_valid,
-  input  logic [3:0]                    release_context,
+  input  logic [2*NUM_ENGINES-1:0]      release_select,     // one-hot, 0 when no release
 
   output logic [2*NUM_ENGINES-1:0]      context_busy,
   output logic [2*NUM_ENGINES-1:0]      context_owes,
@@ -59,24 +56,77 @@ module context_table #(
   assign grant_beats = {5'(grant_last_fragment) + 5'd1, 4'd0};
   assign unused_reserved = ^grant_data[63:36];
 
+  // GRANT
+
+  logic       grant_valid;
+  logic [3:0] grant_context;
+
+  always_comb begin
+    grant_context = 4'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      grant_context = grant_context | (grant_select[c] ? 4'(c) : 4'd0);
+    end
+  end
+
+  assign grant_valid = (grant_select != '0);
+
+  // GATE ENABLES
+
+  // The gates take the reset through a register of their own, because the
+  // reset tree is too slow for a gate that is clocked ahead of its
+  // registers. Gated state is therefore cleared from the second reset cycle.
+  logic [CONTEXTS-1:0] gate_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_reset <= '1;
+    end else begin
+      gate_reset <= '0;
+    end
+  end
+
+  // BEAT REGISTER
+
+  // A looked-up beat is registered here and written into its context a cycle
+  // later, so that each state gate opens on a flop rather than on the tag
+  // compare. context_owes looks through this register for the next lookup.
+  logic [CONTEXTS-1:0] beat_pending;
+  logic [CONTEXTS-1:0] beat_pending_accepted;
+  logic [3:0]          beat_pending_fragment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_pending <= '0;
+      beat_pending_accepted <= '0;
+      beat_pending_fragment <= 4'd0;
+    end else begin
+      beat_pending <= beat_context;
+      beat_pending_accepted <= beat_accepted;
+      beat_pending_fragment <= beat_fragment;
+    end
+  end
+
   logic [15:0] fragment_select;
 
   always_comb begin
     for (int f = 0; f < 16; f++) begin
-      fragment_select[f] = (beat_fragment == 4'(f));
+      fragment_select[f] = (beat_pending_fragment == 4'(f));
     end
   end
 
   // CONTEXTS
 
   logic [CONTEXTS-1:0] grant_hit;
-  logic [CONTEXTS-1:0] beat_hit;
   logic [CONTEXTS-1:0] release_hit;
+
+  assign grant_hit = grant_select;
+  assign release_hit = release_select;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : contexts
     logic        state_clk;
     logic        valid;
     logic        owes;
+    logic        owes_more;           // owes beyond the pending beat
     logic [8:0]  owed;
     logic [7:0]  tag;
     logic [15:0] job;
@@ -86,23 +136,20 @@ module context_table #(
     logic        job_class;
     logic        error;
 
-    assign grant_hit[c] = grant_valid & (grant_context == 4'(c));
-    assign beat_hit[c] = beat_valid & beat_context[c];
-    assign release_hit[c] = release_valid & (release_context == 4'(c));
-
     clock_gate state_gate (
       .clk         (clk),
-      .enable      (grant_hit[c] | beat_hit[c] | release_hit[c] | !rst_n),
+      .enable      (grant_hit[c] | beat_pending[c] | release_hit[c] | gate_reset[c]),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
 
     // The three events never meet on one context: a grant takes a free
-    // context, and a released context owes no beats.
+    // context, and a released context owes no beats, so no beat is pending.
     always_ff @(posedge state_clk) begin
       if (!rst_n || release_hit[c]) begin
         valid <= 1'b0;
         owes <= 1'b0;
+        owes_more <= 1'b0;
         owed <= 9'd0;
         tag <= 8'd0;
         job <= 16'd0;
@@ -114,6 +161,7 @@ module context_table #(
       end else if (grant_hit[c]) begin
         valid <= 1'b1;
         owes <= 1'b1;
+        owes_more <= 1'b1;
         owed <= grant_beats;
         tag <= grant_tag;
         job <= grant_job;
@@ -122,10 +170,11 @@ module context_table #(
         last_row <= grant_last_row;
         job_class <= grant_class;
         error <= 1'b0;
-      end else if (beat_hit[c]) begin
-        owes <= (owed != 9'd1);
+      end else if (beat_pending[c]) begin
+        owes <= owes_more;
+        owes_more <= (owed > 9'd2);
         owed <= owed - 9'd1;
-        error <= error | !beat_accepted[c];
+        error <= error | !beat_pending_accepted[c];
       end
     end
 
@@ -136,7 +185,7 @@ module context_table #(
       always_ff @(posedge state_clk) begin
         if (!rst_n || release_hit[c] || grant_hit[c]) begin
           next_beat <= 5'd0;
-        end else if (beat_hit[c] && beat_accepted[c] && fragment_select[f]) begin
+        end else if (beat_pending[c] && beat_pending_accepted[c] && fragment_select[f]) begin
           next_beat <= next_beat + 5'd1;
         end
       end
@@ -145,7 +194,7 @@ module context_table #(
     end
 
     assign context_busy[c] = valid;
-    assign context_owes[c] = owes;
+    assign context_owes[c] = beat_pending[c] ? owes_more : owes;
     assign context_tags[8*c +: 8] = tag;
     assign context_job[16*c +: 16] = job;
     assign context_matrix[5*c +: 5] = matrix;
@@ -157,23 +206,15 @@ module context_table #(
 
   // CLASS OWED COUNTS
 
-  // Beats are taken off the class counts a cycle after the lookup, to keep
-  // the class select off the lookup path.
+  logic beat_any;
+  logic beat_class;
   logic beat_encode;
   logic beat_recon;
-  logic beat_class;
 
-  assign beat_class = |(beat_context & context_class);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_encode <= 1'b0;
-      beat_recon <= 1'b0;
-    end else begin
-      beat_encode <= beat_valid & !beat_class;
-      beat_recon <= beat_valid & beat_class;
-    end
-  end
+  assign beat_any = (beat_pending != '0);
+  assign beat_class = |(beat_pending & context_class);
+  assign beat_encode = beat_any & !beat_class;
+  assign beat_recon = beat_any & beat_class;
 
   logic [11:0] encode_added;
   logic [11:0] recon_added;
@@ -202,8 +243,10 @@ module context_table #(
       credit_tag <= 8'd0;
     end else begin
       credit_valid <= grant_valid;
-      credit_context <= grant_context;
       credit_tag <= grant_tag;
+      if (grant_valid) begin
+        credit_context <= grant_context;
+      end
     end
   end
 

@@ -15,8 +15,7 @@ module credit_arbiter #(
   input  logic [11:0]                 recon_owed,
   input  logic [11:0]                 recon_owed_limit,
 
-  output logic                        grant_valid,
-  output logic [3:0]                  grant_context,
+  output logic [2*NUM_ENGINES-1:0]    grant_select,       // one-hot, 0 when no grant
   output logic [63:0]                 grant_data
 );
 
@@ -91,17 +90,17 @@ module credit_arbiter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid <= 1'b0;
-      grant_context <= 4'd0;
+      grant_select <= '0;
       grant_data <= 64'd0;
       pop <= 2'b00;
       next_engine <= 3'd0;
       spacing <= 7'd0;
     end else begin
-      grant_valid <= grant_now;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        grant_select[c] <= grant_now & ({next_engine, free_slot} == 4'(c));
+      end
       pop <= grant_now ? {choose_recon, !choose_recon} : 2'b00;
       if (grant_now) begin
-        grant_context <= {next_engine, free_slot};
         grant_data <= chosen_data;
         next_engine <= (next_engine == 3'(NUM_ENGINES - 1)) ? 3'd0 : next_engine + 3'd1;
         // 16 (m + 1) cycles: the drain's 16 m reads plus the merge unit's

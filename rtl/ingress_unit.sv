@@ -23,8 +23,7 @@ module ingress_unit #(
   input  logic [4*2*NUM_ENGINES-1:0]    context_last_fragment,
   input  logic [80*2*NUM_ENGINES-1:0]   context_next_beat,
 
-  output logic                          beat_valid,
-  output logic [2*NUM_ENGINES-1:0]      beat_context,       // one-hot
+  output logic [2*NUM_ENGINES-1:0]      beat_context,       // one-hot, 0 when no beat
   output logic [3:0]                    beat_fragment,
   output logic [2*NUM_ENGINES-1:0]      beat_accepted,      // in sequence, per context
   output logic                          drop_pulse,
@@ -149,6 +148,18 @@ module ingress_unit #(
 
   assign lookup_go = (port_fill != 2'd0) & !lookup_stall;
 
+  // The table writes a beat into its context a cycle after the lookup, so the
+  // count of the previous beat's fragment is one short for the next lookup.
+  // That step is kept here and takes the place of the table's count.
+  logic [CONTEXTS-1:0] step_context;    // previous beat was in sequence here
+  logic [3:0]          step_fragment;
+  logic [4:0]          step_next_beat;
+  logic                step_same_fragment;
+  logic                step_due;
+
+  assign step_same_fragment = (step_fragment == head_fragment);
+  assign step_due = (step_next_beat == {1'b0, head_beat});
+
   // Only a context that still owes beats can match, and the duplicate-tag
   // rule of the arbiter keeps the match one-hot. The beat index is compared
   // with all 16 counts before the fragment picks one result, which keeps the
@@ -159,8 +170,12 @@ module ingress_unit #(
       for (int f = 0; f < 16; f++) begin
         beat_due[c][f] = (context_next_beat[80*c + 5*f +: 5] == {1'b0, head_beat});
       end
-      in_sequence[c] = (head_fragment <= context_last_fragment[4*c +: 4])
-                     & ((beat_due[c] & head_fragment_select) != 16'd0);
+      if (step_context[c] && step_same_fragment) begin
+        in_sequence[c] = (head_fragment <= context_last_fragment[4*c +: 4]) & step_due;
+      end else begin
+        in_sequence[c] = (head_fragment <= context_last_fragment[4*c +: 4])
+                       & ((beat_due[c] & head_fragment_select) != 16'd0);
+      end
     end
   end
 
@@ -192,16 +207,26 @@ module ingress_unit #(
 
   // CONTEXT UPDATE AND DROPS
 
-  assign beat_valid = (load != '0);
-  assign beat_context = match;
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      beat_context[c] = match[c] & load[c / 2];
+    end
+  end
+
   assign beat_fragment = head_fragment;
   assign beat_accepted = in_sequence;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_pulse <= 1'b0;
+      step_context <= '0;
+      step_fragment <= 4'd0;
+      step_next_beat <= 5'd0;
     end else begin
       drop_pulse <= lookup_go & miss;
+      step_context <= beat_context & in_sequence;
+      step_fragment <= head_fragment;
+      step_next_beat <= {1'b0, head_beat} + 5'd1;
     end
   end
 

@@ -37,8 +37,7 @@ module merge_unit #(
   input  logic                          cpl_ready,
   output logic [31:0]                   cpl_data,
 
-  output logic                          release_valid,
-  output logic [3:0]                    release_context
+  output logic [2*NUM_ENGINES-1:0]      release_select      // one-hot, 0 when no release
 );
 
   localparam int CONTEXTS = 2 * NUM_ENGINES;
@@ -371,13 +370,13 @@ module merge_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_valid <= 1'b0;
-      release_context <= 4'd0;
+      release_select <= '0;
       drain_release_valid <= '0;
       drain_release_context <= '0;
     end else begin
-      release_valid <= cpl_accepted;
-      release_context <= 4'(cpl_context);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        release_select[c] <= cpl_accepted & (cpl_context == CONTEXT_BITS'(c));
+      end
       for (int e = 0; e < NUM_ENGINES; e++) begin
         drain_release_valid[e] <= cpl_accepted & (cpl_context[CONTEXT_BITS-1:1] == (CONTEXT_BITS-1)'(e));
         drain_release_context[e] <= cpl_context[0];

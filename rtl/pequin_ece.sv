@@ -106,8 +106,7 @@ module pequin_ece #(
   end
 
   // GRANTS AND CONTEXTS
-  logic                      grant_valid;
-  logic [3:0]                grant_context;
+  logic [CONTEXTS-1:0]       grant_select;
   logic [63:0]               grant_data;
   logic [CONTEXTS-1:0]       context_busy;
   logic [CONTEXTS-1:0]       context_owes;
@@ -125,12 +124,10 @@ module pequin_ece #(
   logic                      credit_valid;
   logic [3:0]                credit_context;
   logic [7:0]                credit_tag;
-  logic                      beat_valid;
   logic [CONTEXTS-1:0]       beat_context;
   logic [3:0]                beat_fragment;
   logic [CONTEXTS-1:0]       beat_accepted;
-  logic                      release_valid;
-  logic [3:0]                release_context;
+  logic [CONTEXTS-1:0]       release_select;
 
   credit_arbiter #(.NUM_ENGINES(NUM_ENGINES)) u_credit_arbiter (
     .clk              (clk),
@@ -143,8 +140,7 @@ module pequin_ece #(
     .encode_owed      (encode_owed),
     .recon_owed       (recon_owed),
     .recon_owed_limit (recon_owed_limit),
-    .grant_valid      (grant_valid),
-    .grant_context    (grant_context),
+    .grant_select     (grant_select),
     .grant_data       (grant_data)
   );
 
@@ -152,15 +148,12 @@ module pequin_ece #(
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
-    .grant_valid           (grant_valid),
-    .grant_context         (grant_context),
+    .grant_select          (grant_select),
     .grant_data            (grant_data),
-    .beat_valid            (beat_valid),
     .beat_context          (beat_context),
     .beat_fragment         (beat_fragment),
     .beat_accepted         (beat_accepted),
-    .release_valid         (release_valid),
-    .release_context       (release_context),
+    .release_select        (release_select),
     .context_busy          (context_busy),
     .context_owes          (context_owes),
     .context_tags          (context_tags),
@@ -236,7 +229,6 @@ module pequin_ece #(
     .context_matrix        (context_matrix),
     .context_last_fragment (context_last_fragment),
     .context_next_beat     (context_next_beat),
-    .beat_valid            (beat_valid),
     .beat_context          (beat_context),
     .beat_fragment         (beat_fragment),
     .beat_accepted         (beat_accepted),
@@ -297,8 +289,7 @@ module pequin_ece #(
     .cpl_valid             (cpl_valid),
     .cpl_ready             (cpl_ready),
     .cpl_data              (cpl_data),
-    .release_valid         (release_valid),
-    .release_context       (release_context)
+    .release_select        (release_select)
   );
 
   // GF ENGINES

@@ -50,3 +50,43 @@ budget of 500 ps counts from the registers' mean arrival, which
 ``set_max_delay -ignore_clock_latency`` leaves in the input delay, so the
 bound of one period was missed by 257 ps with no logic on the path. The
 bound is now two periods.
+
+Fix
+---
+
+The context table now registers the beat's lookup (context, fragment and
+acceptance) and writes it into the context one cycle later. Each gate opens
+on an OR of four registers: its bit of the registered beat, of a one-hot
+grant from the arbiter, of a one-hot release from the merge unit, and of a
+registered copy of the reset. Two forwarding paths keep the behaviour at the
+ports: the owed test counts the registered beat, and a lookup that hits the
+same context and fragment in the next cycle compares against the ingress
+unit's registered beat index plus one. The bench figures are unchanged
+(32.00, 27.12, 26.37, 9 cycles), coverage is 100% of lines and branches at
+both levels, and the mutant scores stay at 26 of 30 and 17 of 20. A
+side-by-side simulation of the old and new tops under random traffic,
+resets and APB accesses (24 runs of 300,000 cycles, scratch, not committed)
+found no difference at any output.
+
+The flow was run through the clock tree on the new RTL in a separate build
+folder, with the engine's views of the routed engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after ``cts``, SS
+     - before
+     - after
+   * - worst context gate enable
+     - -178 ps
+     - +202 ps
+   * - setup WNS / TNS (flow summary)
+     - -177.7 / -78,113 ps
+     - -14.7 / -29.0 ps
+   * - setup at placement (ideal clocks)
+     - -64.6 ps, 3 endpoints
+     - -39.6 ps, 1 endpoint
+
+The remaining misses are port paths (``desc_*`` into the descriptor port,
+``egr_tdata``) and the engines' ``scan_in``, which this change does not
+touch. Neither run has been routed (run record top-global-route).
