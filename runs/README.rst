@@ -177,6 +177,17 @@ counts the router's markers at the end of detailed routing.
      - 6,226
      - top-global-route
 
+   * - context gates on registered events (05ba5b8)
+     - pequin_ece
+     - cts
+     - -64.1
+     - -1,605
+     - +4.3
+     - not routed
+     - not routed
+     - 6,226
+     - top-clock-gates
+
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults.
 

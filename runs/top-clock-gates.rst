@@ -87,6 +87,11 @@ folder, with the engine's views of the routed engine:
      - -64.6 ps, 3 endpoints
      - -39.6 ps, 1 endpoint
 
-The remaining misses are port paths (``desc_*`` into the descriptor port,
-``egr_tdata``) and the engines' ``scan_in``, which this change does not
-touch. Neither run has been routed (run record top-global-route).
+The same stage in the project's own build (``make LEVEL=pequin_ece cts`` at
+commit 05ba5b8, eight threads) ended at -64.1 ps, TNS -1,605 ps, with hold
++4.3 ps at FF and 1,603 hold buffers (1.9% of cell area). Its worst path is
+engine 3's ``scan_out[1]`` to the top's ``scan_out[6]`` on the west edge,
+about 300 um away; the worst register path, -15.9 ps, runs from the
+ingress unit's head tag into the staging data. The two builds differ in the
+engine views they read and in the order of repairs, so their figures are
+not the same. Neither has been routed (run record top-global-route).

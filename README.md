@@ -15,19 +15,24 @@ SRAM macros.
 
 The picture is the routed engine (`gf_engine`, 62.9 by 59.9 um) with its
 four partial-parity banks, written from `build/gf_engine/6_final.odb`. The
-top level has not been routed yet, so no picture of it stands here.
+top level has not been routed yet. After its clock tree it looks like this
+(west column, two engines, hub, two engines, with the hub's logic spread
+into both channels):
+
+![Top level after the clock tree](doc/images/pequin_ece_cts.png)
 
 ## Status
 
 The engine is signed off at its own level: `signoff run
 signoff/gf_engine.toml` gave **SIGNOFF PASS** on the RTL, bench and flow of
-commit d9a3d89 (run recorded in `runs/signoff.csv`). The top level is
-**not signed off**. It is placed and has its clock tree, but it misses
-setup by 178 ps at the clock tree on the context gates' enables, and its
-global route does not converge: the channels overflow by 84,342 tracks,
-mostly over the two west engines (run record top-global-route). The RTL is
-not frozen yet, because the context gates need an RTL change (design plan,
-section "Datapath and pipeline"; run record top-clock-gates).
+commit d9a3d89 (run recorded in `runs/signoff.csv`); the RTL changes after
+it are in the top's units only. The top level is **not signed off**. It is
+placed and has its clock tree. With the context gates' enables now taken
+from registers (commit 05ba5b8), its setup after the clock tree is -64.1 ps
+at SS (TNS -1,605 ps), from -177.7 ps before (run record top-clock-gates). Its global route
+does not converge: the channels overflow by 84,342 tracks, mostly over the
+two west engines (run record top-global-route). The RTL is not frozen yet,
+because the fix of the channels changes the outline.
 
 Figures of the engine are from its sign-off run. Bench figures are from the
 sign-off bench at both levels. Figures of the top are from the flow's own
@@ -47,11 +52,12 @@ and on the engine's timing model.
 | engine DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | engine sign-off |
 | engine max transition 120 ps | every pin | met | engine sign-off |
 | engine power, top workload | printed only | 33.3 mW (29.0 mW in the banks, estimates) | engine sign-off |
-| top setup after clock tree, SS | at least 0 | -177.7 ps, TNS -78,113 ps, open | `build/pequin_ece/reports/cts_summary.txt` |
-| top hold after clock tree, FF | at least 0 | +5.3 ps | same |
+| top setup after clock tree, SS | at least 0 | -64.1 ps, TNS -1,605 ps, open | `make LEVEL=pequin_ece cts` at 05ba5b8, cts summary |
+| top hold after clock tree, FF | at least 0 | +4.3 ps | same |
+| top hold buffers after clock tree | at most 10% of cell area | 1,603, 1.9% | same |
 | starting utilization | 52% | 52.2% (block), 60.5% (engine alone) | `make check_floorplan` |
 | SLVT share of cells | at most 32% | 0.06% (engine, routed) | `make check_slvt` |
-| hold buffers | at most 10% of cell area | engine 2.9% (routed), top 2.1% (clock tree) | `make check_hold_buffers`, cts report |
+| hold buffers, engine | at most 10% of cell area | 2.9% (routed) | `make check_hold_buffers` |
 | cells at synthesis | about 50,000 | 60,680 with E = 4 (28,888 top, 7,948 an engine) | synthesis |
 | top IR drop, DRC, LVS, sign-off timing | | not run: the top is not routed | |
 
@@ -65,8 +71,9 @@ Open:
 - The top's floorplan channels, then its route, GDS and full sign-off,
   with the flat timing, summed IR drop, SLVT and hold-buffer checks that
   need it. `make signoff` has not been run as a whole.
-- The context gates' enables (-178 ps at SS after the clock tree) and the
-  top's register skew of 204 ps at SS, which the gates' deep subtrees cause.
+- The top's remaining setup misses after the clock tree: -64.1 ps from
+  engine 3's scan output to the west edge, and -15.9 ps from the ingress
+  head tag into the staging data. The top's register skew is 145 ps at SS.
 - RTL freeze with the fixed outline; it waits for the context gate change.
 - The interleaved-order throughput (26.37 against 32.0), listed in
   `signoff/pending`; the cell count above the planned 50,000 (design plan,
