@@ -64,3 +64,50 @@ The floorplan needs wider channels, or a hub whose logic is kept out of
 them, before the top can be routed. Both change the outline, which is why
 RTL freeze and its outline wait for this. Nothing was routed in detail, so
 no DRC count exists for the top.
+
+Trial: wider channels
+---------------------
+
+To judge the channels alone, the global route was run with no congestion
+iterations on the placed database (no clock tree), once on the current
+floorplan and once on a trial floorplan with both channels 20.52 um tall
+(die 331.56 by 102.06 um, everything else the same, utilization about 43%).
+The trial's settings were a scratch copy and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - overflow, channels 11.34 um
+     - overflow, channels 20.52 um
+   * - M2
+     - 22,600
+     - 10,984
+   * - M3
+     - 12,332
+     - 7,130
+   * - M4
+     - 21,602
+     - 9,462
+   * - M5
+     - 4,046
+     - 1,559
+   * - M6
+     - 10,317
+     - 5,383
+   * - M7
+     - 4
+     - 1
+   * - total
+     - 70,901
+     - 34,519
+
+Wider channels halve the overflow but leave half of it. Summed from the
+congestion reports, the rest lies in the channels beside the engines and,
+with both horizontal and vertical overflow, in global-route cells over the
+engines themselves, where the engines' abstracts leave no capacity on M2 to
+M6. Why the router takes nets over the engines is not yet known: the
+engines' pins all lie on their north and south edges. This is the first
+question for the next floorplan, ahead of the channel width, because the
+outline also has to keep the 4:1 strip and the starting utilization of
+52%.
