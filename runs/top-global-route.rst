@@ -106,8 +106,13 @@ Wider channels halve the overflow but leave half of it. Summed from the
 congestion reports, the rest lies in the channels beside the engines and,
 with both horizontal and vertical overflow, in global-route cells over the
 engines themselves, where the engines' abstracts leave no capacity on M2 to
-M6. Why the router takes nets over the engines is not yet known: the
-engines' pins all lie on their north and south edges. This is the first
-question for the next floorplan, ahead of the channel width, because the
-outline also has to keep the 4:1 strip and the starting utilization of
-52%.
+M6. A listing of the global-route guides on the placed database finds only 29
+guides on M2 to M6 deep inside the two west engines, so few nets are
+actually routed across an engine; the overflow figures that the congestion
+report places there are not yet explained. The same listing shows the
+hub's logic spread far along the channels: the state registers of one
+context stand from x = 53 to 88 um in the south channel, 60 um west of the
+hub. Keeping the hub's logic near the hub (a region or a wider hub) is
+therefore the first thing to try in the next floorplan, ahead of the
+channel width, because the outline also has to keep the 4:1 strip and the
+starting utilization of 52%.
