@@ -25,8 +25,10 @@ into both channels):
 
 The engine is signed off at its own level: `signoff run
 signoff/gf_engine.toml` gave **SIGNOFF PASS** on the RTL, bench and flow of
-commit d9a3d89 (run recorded in `runs/signoff.csv`); the RTL changes after
-it are in the top's units only. The top level is **not signed off**. It is
+commit 45533e8 (run recorded in `runs/signoff.csv`). The global-route
+change of d9a3d89 left the engine's routed database unchanged (its route
+stage stayed up to date on the rerun), and the RTL changes after it are in
+the top's units only. The top level is **not signed off**. It is
 placed and has its clock tree. With the context gates' enables now taken
 from registers (commit 05ba5b8), its setup after the clock tree is -64.1 ps
 at SS (TNS -1,605 ps), from -177.7 ps before (run record top-clock-gates). Its global route
