@@ -54,7 +54,7 @@ pdn: scan
 # PLACEMENT
 global_place: pdn
 	@$(STAGE) $(OUT)/global_place.stamp $(OUT)/logs/global_place.log \
-	  $(OUT)/pdn.odb flow/global_place.tcl $(SESSION) -- $(OPENROAD) flow/global_place.tcl
+	  $(OUT)/pdn.odb flow/global_place.tcl flow/register_banks.tcl $(SESSION) -- $(OPENROAD) flow/global_place.tcl
 
 stitch: global_place
 	@$(STAGE) $(OUT)/stitch.stamp $(OUT)/logs/stitch.log \

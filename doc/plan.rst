@@ -183,6 +183,10 @@ buffer (buffer level plus outstanding requests below eight). Requests go to
 one engine at a time; before moving to another engine it waits for all
 answers. Answers are ORed over the engines into the gather register and
 written into the egress buffer with their tag, row, beat and last flag. The
+gather register is split by side of the hub: one half takes the OR of the
+west engines' drain outputs and the other that of the east engines, and the
+hub ORs the two halves in front of the egress buffer, which gives the same
+value in the same cycle as one register over all engines. The
 loop from request to buffer is five cycles, shorter than the buffer.
 
 Internal interfaces
@@ -354,11 +358,16 @@ levels close when each keeps within its share.
      - in
      - 350 ps
      - as for the hub registers
-   * - ``word_hold``, ``drain_valid``, ``drain_data``
+   * - ``word_hold``, ``drain_valid``
      - out
      - 450 ps
-     - up to 150 um of channel, the OR of the four engines' drain outputs and
-       the setup of the hub's gather register
+     - up to 150 um of channel, for ``drain_valid`` the OR of the four
+       engines, and the setup of a hub register
+   * - ``drain_data``
+     - out
+     - 450 ps
+     - up to 70 um of channel, the OR of the side's engines and the setup of
+       that side's half of the gather register
    * - ``scan_out``
      - out
      - 350 ps
@@ -482,6 +491,17 @@ engines, the hub and two more engines. The engines stand in a band across
 the middle, between a north channel for the word links and a south channel
 for the drain side.
 
+Gather register. Each half of the gather register stands in the south
+channel in a band of twelve rows right under the drain pins of the inner
+engine of its side (engine 1 to the west, engine 2 to the east), bit i under
+the pin of ``drain_data[i]``; the flow places and fixes these registers
+before global placement. The outer engine's drain wires then end under the
+inner engine, about 63 um from their pins, and one 256-bit bus a side runs on
+to the hub. With the gather register as one block of registers in the hub,
+the synthesized OR of all four engines drew every engine's 256 drain wires
+along the south channel to the hub, 512 and more of them beside the inner
+engines.
+
 Outline. The core is sized from the synthesized area at 52% utilization:
 
 .. list-table::
@@ -575,6 +595,16 @@ over everything, with the M9 straps as its supply pins. The engines' M6 pins
 join the M9 straps, and the M5 straps the M8 straps, through stacked vias
 with a cut pitch of 0.114 um, which keeps the V6 and V8 cuts apart. The top
 routes signals on M2 to M7.
+
+Global route of the top. Over a hardened block whose abstract blocks the
+layers up to M6, the global router also gives M7 no tracks when M7 is its
+top layer, although the block leaves M7 free. The top therefore routes
+globally on M2 to M8 with M8 given no capacity (M8 carries power only), so
+that M7 keeps its tracks over the engines, and detailed routing stops at M7.
+On the placed top of the first floorplan this took the vertical overflow of
+the global route from 13,800 tracks to 14 and the total from 70,901 to
+55,156 tracks, with no congestion iterations (run record
+top-global-route).
 
 After placement the engine is at 65.0% utilization and the top, counting
 each engine by its placed content, at 59.6%. Counted with every engine's

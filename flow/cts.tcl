@@ -24,8 +24,12 @@ foreach master $early_masters {
 # Dummy loads are left out, because the builder stops on them with CTS-0118
 # (no physical master for its LVT inverter).
 estimate_parasitics -placement
+set rule_args {}
+if {[info exists clock_wire_rule]} {
+  set rule_args [list -apply_ndr $clock_wire_rule]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -dont_use_dummy_load {*}$rule_args
 
 # EARLY SINKS
 # Each memory or block gets a buffer of its own, fed from the ungated tree

@@ -61,6 +61,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+source flow/register_banks.tcl
+
 # GLOBAL PLACEMENT
 release_scan_enable
 set_dont_use $dont_use_cells

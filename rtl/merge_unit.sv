@@ -189,27 +189,45 @@ module merge_unit #(
 
   // GATHER REGISTER
 
-  // One engine answers at a time, and an idle engine drives zero data.
+  // One engine answers at a time, and an idle engine drives zero data. The
+  // gather register is split by side of the hub: each half takes the OR of
+  // its own engines' drain outputs and stands in the south channel beside
+  // them, so that one 256-bit bus a side runs to the hub. The hub ORs the two
+  // halves, which gives the same value in the same cycle as one register.
+  localparam int WEST_ENGINES = NUM_ENGINES / 2;
+
   logic         gather_valid;
+  logic [255:0] gather_west;
+  logic [255:0] gather_east;
+  logic [255:0] gather_west_next;
+  logic [255:0] gather_east_next;
   logic [255:0] gather_data;
-  logic [255:0] gather_next;
 
   always_comb begin
-    gather_next = 256'd0;
+    gather_west_next = 256'd0;
+    gather_east_next = 256'd0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      gather_next = gather_next | drain_data[256*e +: 256];
+      if (e < WEST_ENGINES) begin
+        gather_west_next = gather_west_next | drain_data[256*e +: 256];
+      end else begin
+        gather_east_next = gather_east_next | drain_data[256*e +: 256];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_valid <= 1'b0;
-      gather_data <= 256'd0;
+      gather_west <= 256'd0;
+      gather_east <= 256'd0;
     end else begin
       gather_valid <= (drain_valid != '0);
-      gather_data <= gather_next;
+      gather_west <= gather_west_next;
+      gather_east <= gather_east_next;
     end
   end
+
+  assign gather_data = gather_west | gather_east;
 
   // An answer counts as in once it is on its way into the gather register,
   // which no later answer of another engine can reach in the same cycle.

@@ -78,10 +78,23 @@ set macro_connects {
 }
 
 # PLACEMENT
+# Each half of the gather register stands in the south channel under the
+# drain pins of the inner engine of its side, bit under pin, in a band of
+# twelve rows (flow/register_banks.tcl). The outer engine's drain wires then
+# end under the inner engine, and one 256-bit bus a side runs on to the hub.
+set register_banks {
+  {u_merge_unit.gather_west {g_engine[1].u_engine} drain_data 12}
+  {u_merge_unit.gather_east {g_engine[2].u_engine} drain_data 12}
+}
 set unstitched_scan_outputs {scan_out\[*\]}
 set placement_density 0.60
 
 # CLOCK TREE
+# The clock nets keep the default wire rule. With the builder's rule of
+# doubled spacing on the trunk, the global router charged the root net about
+# 200 tracks in every cell that it crossed along the south channel.
+set clock_wire_rule none
+
 # Memories and blocks hung on the tree by hand: clock pins and lead in ps. A
 # block leads by its own register insertion delay, read from its report.
 set early_sinks {
