@@ -60,6 +60,9 @@ CASE_flat_timing = python3 checks/flat_timing.py --top $(SIGNOFF_OUT_pequin_ece)
 CASE_utilization = python3 checks/utilization.py --top-netlist build/pequin_ece/synth.v \
   --engine-netlist build/gf_engine/synth.v --top-layout $(CHECK_CASES)/utilization_top_short.def \
   --engine-layout $(CHECK_CASES)/utilization_engine.def
+CASE_utilization_low = python3 checks/utilization.py --top-netlist build/pequin_ece/synth.v \
+  --engine-netlist build/gf_engine/synth.v --top-layout $(CHECK_CASES)/utilization_top_long.def \
+  --engine-layout $(CHECK_CASES)/utilization_engine.def
 CASE_slvt = python3 checks/slvt.py --top $(CHECK_CASES)/netlist_top.v --engine $(CHECK_CASES)/netlist_engine_slvt.v
 CASE_hold_buffers = python3 checks/hold_buffers.py --top $(CHECK_CASES)/netlist_top.v \
   --engine $(CHECK_CASES)/netlist_engine_hold.v
@@ -70,5 +73,5 @@ CASE_reset_sim = python3 checks/reset_sim.py --spec $(CHECK_CASES)/reset_one_cyc
 check_cases:
 	@mkdir -p $(CHECKS_OUT)/cases
 	@status=0; \
-	$(foreach name,$(OWN_CHECKS),checks/expect_miss.sh $(name) $(CHECKS_OUT)/cases/$(name).txt $(CASE_$(name)) || status=1;) \
+	$(foreach name,$(OWN_CHECKS) utilization_low,checks/expect_miss.sh $(name) $(CHECKS_OUT)/cases/$(name).txt $(CASE_$(name)) || status=1;) \
 	exit $$status

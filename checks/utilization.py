@@ -4,11 +4,11 @@ import argparse
 from common import BLOCK, Census, CannotRun, core_box, kit_library, run_check
 
 # The requirement states the starting utilization as a whole percent, 52%, and
-# the outline is then fixed. We take any figure that rounds to 52 as meeting
-# it, so the synthesized area may grow until the block reaches 52.5% of its
-# core. Above that the outline no longer holds the logic at the stated figure
-# and must be derived again before RTL freeze.
+# the outline is then fixed. Any figure that rounds to 52 meets it. Above
+# 52.5% the outline no longer holds the logic at the stated figure, and below
+# 51.5% the block is larger than the figure asks.
 TARGET_PCT = 52.0
+LOW_PCT = 51.5
 LIMIT_PCT = 52.5
 
 parser = argparse.ArgumentParser()
@@ -66,8 +66,8 @@ def body():
     print(f"FIGURE engine_utilization_pct {engine_pct:.2f}")
 
     text = (f"{block_pct:.2f}% of the top's core at synthesis against the starting {TARGET_PCT:g}% "
-            f"(fails at {LIMIT_PCT:g}% or more); engine alone {engine_pct:.2f}%")
-    return block_pct < LIMIT_PCT, text
+            f"(passes from {LOW_PCT:g}% to under {LIMIT_PCT:g}%); engine alone {engine_pct:.2f}%")
+    return LOW_PCT <= block_pct < LIMIT_PCT, text
 
 
 run_check("utilization", options.verdict, body)

@@ -14,9 +14,12 @@ set clock_period_ps 943
 
 # FLOORPLAN
 # From west to east: west column, two engines, hub, two engines. The engines
-# fill a band between the south and north channels.
-set die_area {0 0 331.560 83.700}
-set core_area {0.540 0.540 331.020 83.160}
+# fill a band between the south and north channels. The hub (80.47 um) and
+# the channels (13.77 um) are wider than the starting utilization allows,
+# because at 52% the hub's logic filled the channels beside it and the global
+# route overflowed there (run record top-global-route).
+set die_area {0 0 355.752 88.560}
+set core_area {0.540 0.540 355.212 88.020}
 set utilization_range {0.50 0.54}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
@@ -27,17 +30,17 @@ set clock_layers {M4 M7}
 # two engines of a pair are 24 nm apart for that reason.
 set macro_places {
   fakeregfile_64x64 {
-    {14.298 12.432 R0}
-    {14.298 43.200 R0}
+    {14.298 14.832 R0}
+    {14.298 45.600 R0}
   }
   fakeram_256x64 {
-    {168.750 20.784 R0}
+    {180.846 23.184 R0}
   }
   gf_engine {
-    {23.232  11.880 R0}
-    {86.112  11.880 R0}
-    {205.248 11.880 MY}
-    {268.128 11.880 MY}
+    {23.232  14.310 R0}
+    {86.112  14.310 R0}
+    {229.440 14.310 MY}
+    {292.320 14.310 MY}
   }
 }
 # Wires over the inner west engine, counted from the RTL: the outer engine's
@@ -50,9 +53,9 @@ set hold_strip_width 1.080              ;# free sites beside each memory's pin e
 set pin_layers {M4 M5}
 set pin_spacing_tracks 3
 set pin_sides {
-  north 149 205 {clk rst_n ing_*}
-  south 149 205 {egr_* cpl_*}
-  west  2   82  {desc_* apb_* scan_*}
+  north 149 229 {clk rst_n ing_*}
+  south 149 229 {egr_* cpl_*}
+  west  2   87  {desc_* apb_* scan_*}
 }
 
 # POWER GRID

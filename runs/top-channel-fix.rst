@@ -1,0 +1,103 @@
+Top channel fix: M7 over the engines, gather register, wider outline
+=====================================================================
+
+The top's global route did not converge on the first floorplan (run record
+top-global-route). Three causes were found on the placed and clock-tree
+databases, each with a global route of no congestion iterations (about
+15 s), and fixed in turn.
+
+M7 over the engines
+-------------------
+
+The congestion report put vertical overflow over the two west engines,
+where the engines' abstract blocks M1 to M6 and M7 should be free:
+
+::
+
+   violation type: Vertical congestion
+        srcs: net:net18980 net:net18973
+        comment: capacity:0 usage:2 overflow:2
+        bbox = (74.1000, 43.8900) - (74.6700, 44.4600) on Layer -
+
+The router's resource table gave M7 332,462 tracks, about the same share of
+the die as M6, which the engines do block. Read from a DEF of the placed top
+with the same LEFs, M7 stayed at 332,462 when the M6 obstruction was taken
+out of the engine's abstract, rose to 741,752, and with the routing layers
+set to M2 to M8 it was 516,035 with the abstract unchanged. The router thus
+takes its top layer away over a block whose obstructions reach the layer
+below. The global route now runs up to M8 with M8 at zero capacity (M8
+carries only power), and detailed routing stops at M7.
+
+Gather register
+---------------
+
+Most of the remaining overflow lay in the south channel beside the inner
+engines. Tracing the nets there found repeater chains from all four engines'
+drain pins to one OR4 a bit in front of the gather register, placed at the
+hub or even under engine 1:
+
+::
+
+   _42350_ OR4x1_ASAP7_75t_L at (136.512,9.72)
+      A <- g_engine\[3\].u_engine (268.128,11.88) after 3 bufs
+      B <- g_engine\[2\].u_engine (205.248,11.88) after 2 bufs
+      C <- g_engine\[0\].u_engine (23.232,11.88) after 2 bufs
+      D <- g_engine\[1\].u_engine (86.112,11.88) after 1 bufs
+
+So 512 and more drain wires ran beside each inner engine. The gather register
+is now split into a west and an east half (commit 1be7eee, same value in the
+same cycle, bench figures and mutant scores unchanged), and each half is
+fixed under the drain pins of its inner engine before global placement.
+
+Clock root net
+--------------
+
+On the clock-tree database single cells showed 200 tracks of overflow from
+one net, ``net23016`` (the clock trunk from the port to the root buffer),
+which carried the clock builder's rule of doubled spacing. The router also
+reported ``GRT-0273 Disabled NDR (to reduce congestion)`` on it and restarted
+its extra iterations. The top's clock nets now keep the default rule.
+
+Outline
+-------
+
+With the three fixes the first outline (331.56 by 83.70 um) still
+overflowed in both channels beside the hub, where the placer spreads the
+hub's logic (about 4,100 um2 in 3,950 um2 of free hub). Two wider outlines
+were tried, each from floorplan to global placement and a global route with
+the fixes, in scratch folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline (um)
+     - hub (um)
+     - channels (um)
+     - utilization at synthesis
+     - overflow, no iterations
+     - overflow, 20 iterations
+   * - 331.56 x 83.70
+     - 56.28
+     - 11.34
+     - 52.2%
+     - 24,458
+     - 20,117
+   * - 355.75 x 88.56
+     - 80.47
+     - 13.77
+     - 45.9%
+     - 9,352
+     - 1,098
+   * - 371.74 x 92.34
+     - 96.46
+     - 15.66
+     - 42.1%
+     - 10,366
+     - not run
+
+With no iterations both wider outlines keep a band of overflow straight
+across the west engines, from the nets between the west column and the hub,
+which the iterations move into the channels. The middle outline, 4.02:1, is
+taken. It misses the starting utilization of 52% (45.9%), which is listed as
+open; holding 52% with four hardened engines needs either a denser engine or
+horizontal tracks over the engines, both changes of the partition.
