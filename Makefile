@@ -16,6 +16,7 @@ ifeq ($(LEVEL),pequin_ece)
 BLOCK_NETLISTS := build/gf_engine/synth.v
 BLOCK_VIEWS := build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib build/gf_engine/gf_engine_fast.lib \
   build/gf_engine/reports/final_summary.txt
+STITCH_INPUTS := build/gf_engine/reports/scan_chains.txt
 endif
 
 # Every OpenROAD stage reads these, so each is an input of every stage.
@@ -58,7 +59,7 @@ global_place: pdn
 
 stitch: global_place
 	@$(STAGE) $(OUT)/stitch.stamp $(OUT)/logs/stitch.log \
-	  $(OUT)/global_place.odb flow/stitch.tcl $(SESSION) -- $(OPENROAD) flow/stitch.tcl
+	  $(OUT)/global_place.odb flow/stitch.tcl $(STITCH_INPUTS) $(SESSION) -- $(OPENROAD) flow/stitch.tcl
 
 place: stitch
 	@$(STAGE) $(OUT)/place.stamp $(OUT)/logs/place.log \

@@ -108,6 +108,9 @@ def defined_modules(files):
 
 
 # CHAIN REPORT
+# A chain through a hardened block lists the flops of its head, then the
+# block's instance, its scan output and the flops inside it, then the flops
+# of its tail.
 def read_chains(path):
     chains = {}
     if not Path(path).is_file():
@@ -120,9 +123,18 @@ def read_chains(path):
         if fields[0] == "chain":
             current = int(fields[1])
             chains[current] = {"clock": fields[2], "length": int(fields[3]), "flops": []}
+        elif fields[0] == "block" and current is not None:
+            inner = re.fullmatch(r"scan_out\[(\d+)\]", fields[2])
+            chains[current]["block"] = {"instance": fields[1].replace("\\", ""),
+                                        "chain": int(inner.group(1)) if inner else None,
+                                        "length": int(fields[3])}
         elif current is not None:
             chains[current]["flops"].append(fields[0])
     return chains
+
+
+def listed_length(chain):
+    return len(chain["flops"]) + chain.get("block", {}).get("length", 0)
 
 
 def clock_ports(level):
@@ -233,7 +245,7 @@ def main():
     write_netlist(database, netlist, work, chain_report.resolve(), Path(arguments.edit).resolve() if arguments.edit else "")
     netlists = [netlist]
     chains = read_chains(chain_report)
-    own_chains = dict(chains)
+    engine_chains = {}
     if level != ENGINE:
         engine_database = Path(arguments.engine_db or f"build/{ENGINE}/{database.name}")
         engine_report = Path(arguments.engine_chains or f"build/{ENGINE}/reports/scan_chains.txt")
@@ -241,12 +253,6 @@ def main():
         write_netlist(engine_database, engine_netlist, work)
         netlists.append(engine_netlist)
         engine_chains = read_chains(engine_report)
-        engine_ports = module_ports(engine_netlist, ENGINE)
-        engine_width = next(width for direction, width, name in engine_ports if name == "scan_in")
-        engine_count = len(re.findall(rf"^ {ENGINE} ", netlist.read_text(), re.M))
-        for engine in range(engine_count):
-            for index, chain in engine_chains.items():
-                chains[engine * engine_width + index] = chain
 
     ports = module_ports(netlist, level)
     chain_width = next(width for direction, width, name in ports if name == "scan_in")
@@ -257,7 +263,7 @@ def main():
     # Every scan flop of each netlist must sit on exactly one reported chain.
     failures = []
     covered = []
-    reports = [(level, netlist, own_chains)]
+    reports = [(level, netlist, chains)]
     if level != ENGINE:
         reports.append((ENGINE, engine_netlist, engine_chains))
     for name, file, report in reports:
@@ -268,8 +274,8 @@ def main():
             failures.append(f"{name}: no chain report")
             continue
         for index, chain in report.items():
-            if len(chain["flops"]) != chain["length"]:
-                failures.append(f"{name}: chain {index} lists {len(chain['flops'])} flops, not {chain['length']}")
+            if listed_length(chain) != chain["length"]:
+                failures.append(f"{name}: chain {index} lists {listed_length(chain)} flops, not {chain['length']}")
         if len(listed) != len(set(listed)):
             failures.append(f"{name}: a flop is listed on two chains")
         if set(listed) != flops:
@@ -277,8 +283,34 @@ def main():
                             f"{len(set(listed) - flops)} listed flops not scan flops")
         covered.append(f"{name} {len(flops)} scan flops on {len(report)} chains")
 
+    # BLOCK CHAINS
+    # A chain through an engine is expected to hold its head, the engine's
+    # chain as the engine's own report gives it, and its tail.
+    expected = {}
+    engines = {name.strip().lstrip("\\").replace("\\", "")
+               for name in re.findall(rf"^ {ENGINE} +(\S+(?: )?)", netlist.read_text(), re.M)}
+    entered = set()
+    for index, chain in chains.items():
+        block = chain.get("block")
+        if not block:
+            expected[index] = chain["length"]
+            continue
+        inner = engine_chains.get(block["chain"])
+        if block["instance"] not in engines:
+            failures.append(f"chain {index}: {block['instance']} is no {ENGINE} of the netlist")
+        elif not inner:
+            failures.append(f"chain {index}: {ENGINE} chain {block['chain']} is in no engine report")
+        elif inner["length"] != block["length"]:
+            failures.append(f"chain {index}: {block['length']} flops in {block['instance']}, "
+                            f"but {inner['length']} in the engine report")
+        else:
+            expected[index] = inner["length"] + len(chain["flops"])
+        entered.add((block["instance"], block["chain"]))
+    if level != ENGINE and len(entered) != len(engines) * len(engine_chains):
+        failures.append(f"{len(entered)} engine chains on the chains, not {len(engines) * len(engine_chains)}")
+
     # BENCH
-    expected_lengths = [chain["length"] for chain in chains.values()]
+    expected_lengths = list(expected.values())
     cycles = max(expected_lengths) + MARGIN if expected_lengths else UNKNOWN_LENGTH_CYCLES
     streams = [sequence(cycles, 0xACE1 + 7919 * chain) for chain in range(chain_width)]
     stimulus = work / "stimulus.txt"
@@ -339,26 +371,27 @@ def main():
     for chain in range(chain_width):
         outputs = {phase: [BITS.get(line[chain]) for line in lines] for phase, lines in observed.items()}
         found = {phase: measure(streams[chain], bits) for phase, bits in outputs.items()}
-        expected = chains.get(chain)
-        if not expected:
+        length = expected.get(chain)
+        if length is None:
             first = clock_order[0]
             rows.append((chain, "-", "-", "-", seen_text(found[first], outputs[first]), "FAIL"))
-            failures.append(f"chain {chain}: in no chain report")
+            if chain not in chains:
+                failures.append(f"chain {chain}: in no chain report")
             continue
 
-        clock = expected["clock"]
+        clock = chains[chain]["clock"]
         port = clocks.get(clock)
         if port not in found:
-            rows.append((chain, clock, expected["length"], "-", "no such clock", "FAIL"))
+            rows.append((chain, clock, length, "-", "no such clock", "FAIL"))
             failures.append(f"chain {chain}: clock {clock} has no port")
             continue
-        parity = expected["length"] % 2
+        parity = length % 2
         polarity = "inverted" if parity else "true"
         seen = seen_text(found[port], outputs[port])
-        good = found[port] == (expected["length"], parity)
-        rows.append((chain, clock, expected["length"], polarity, seen, "pass" if good else "FAIL"))
+        good = found[port] == (length, parity)
+        rows.append((chain, clock, length, polarity, seen, "pass" if good else "FAIL"))
         if not good:
-            failures.append(f"chain {chain}: expected {expected['length']} {polarity}, seen {seen}")
+            failures.append(f"chain {chain}: expected {length} {polarity}, seen {seen}")
 
         # The other clock alone must leave the chain still.
         for phase, (length, inversion) in found.items():

@@ -461,12 +461,20 @@ is swapped for its scan twin after the floorplan, and the chains are
 stitched by location after global placement. Each clock's flops are visited
 in 5 um columns across the long side of the core, up one column and down
 the next, and the sequence is cut into chains of equal length, one chain at
-least for each clock. A synchronizer's second stage follows its first
-directly, so the chain adds no load to the first stage and never ends on
-it. Each scan output gets its own buffer beside the port. Each engine
-stitches two chains behind its own ``scan_in`` and ``scan_out`` bits
-(``2e`` and ``2e + 1`` at the top), and the top's own 16 chains use the
-remaining bits.
+least for each clock. A synchronizer's second stage (the flop whose D pin
+the first stage drives) follows its first directly, so the chain adds no
+load to the first stage and never ends on it. Each scan output gets its own
+buffer beside the port. Each engine stitches two chains behind its own
+``scan_in`` and ``scan_out`` bits, and the top's own 16 chains use the
+remaining bits. At the top, the engine chains on bits ``2e`` and ``2e + 1``
+get a head and a tail of the top's core flops: the port feeds a flop beside
+it, the head runs on to flops beside the engine's ``scan_in`` pin, and the
+engine's ``scan_out`` pin feeds a tail that ends on a flop beside the port.
+A port path in functional mode then starts or ends at a top register beside
+the port, not at the engine's scan pins 300 um away, and the long links lie
+between scan flops, where only shift mode times them. Head and tail are
+sized so that the 23 core chains come out equal (475 flops with the
+engines' 391 or 392).
 
 Sizing
 ------
@@ -485,11 +493,21 @@ their synthesis limits (14,000 cells for an engine, 44,000 for the top).
 Floorplan
 ---------
 
-The block is a strip of 331.56 by 83.70 um (core 330.48 by 82.62 um, with
+The block is a strip of 355.75 by 88.56 um (core 354.67 by 87.48 um, with
 0.54 um on every side). From west to east it holds the west column, two
 engines, the hub and two more engines. The engines stand in a band across
 the middle, between a north channel for the word links and a south channel
 for the drain side.
+
+Staging registers. Each engine's two staging entries (512 flops) and
+their coefficients (64) stand in the north channel over the engine, in a
+band of 24 rows across its width, ordered by the word pin that each bit
+serves; the flow fixes them before global placement. The word select then
+sits beside the engine, and the north channel carries the 256-bit beat from
+the hub once for all engines. Left to the placer, the entries stayed in the
+hub and the word selects went to the engines, so that both entries of both
+west engines (1,024 wires) crossed the north channel at the hub's west
+edge, where the global route overflowed.
 
 Gather register. Each half of the gather register stands in the south
 channel in a band of twelve rows right under the drain pins of the inner
@@ -522,16 +540,22 @@ Outline. The core is sized from the synthesized area at 52% utilization:
    * - total
      - 14,254
 
-At 52% this asks for 27,412 um2, which as a 4:1 core is 331 by 82.8 um. We
-take 6,120 sites by 306 rows, 330.48 by 82.62 um (27,304 um2, 52.2%).
+At 52% this asks for 27,412 um2, which as a 4:1 core is 331 by 82.8 um.
+The first floorplan took 6,120 sites by 306 rows, 330.48 by 82.62 um
+(27,304 um2, 52.2%). Its global route overflowed in both channels beside
+the hub, where the hub's logic (about 4,100 um2 in 3,950 um2 of free hub)
+spread, and the outline was widened to 6,568 sites by 324 rows, 354.67 by
+87.48 um (31,027 um2): the hub by 24.19 um and each channel by 2.43 um
+(run record top-channel-fix). The block therefore starts at 45.9%, below
+the 52% target, which stays open.
 
 Channels. We count the wires that cross the inner west engine in the top's
 RTL: the outer engine's word link with ``word_hold`` (105), its drain side
 with requests and releases (267), and the 242 wires from the west column to
 the hub, 614 in all. At no more than 75% of the M4 (0.048 um) and M6
 (0.064 um) tracks, a channel carries 27.3 wires per um of height, so the two
-channels need 22.5 um together. Each is 11.34 um (42 rows), which leaves
-59.94 um for the engine band.
+channels need 22.5 um together. Each was 11.34 um (42 rows) and is now
+13.77 um (51 rows), beside the 59.94 um engine band.
 
 Engine outline. The engine is as tall as the band and as wide as 62%
 utilization asks. Its synthesized cells (1,037 um2), their scan flops
@@ -556,11 +580,10 @@ West column and hub. The west column is 22.68 um wide. It holds the
 descriptor and APB port registers, the queues' logic and the APB bridge
 (about 525 um2 of cells), and the two queue memories in a column on its east
 side, in R0 so that their pins face the logic. The hub takes the remaining
-56.38 um. Its logic (about 4,100 um2, mostly the ingress staging entries and
-the egress buffer) is more than the column holds at this utilization, so the
-placer spreads it into both channels beside the hub, which also brings the
-staging registers toward the word links. The coefficient memory stands in
-the middle of the hub in R0.
+80.47 um. It holds the port skid, the context table, the merge unit and the
+egress buffer; the staging entries stand over the engines and the gather
+halves under them (see above). The coefficient memory stands in the middle
+of the hub in R0.
 
 Engine copies. Engines 0 and 1 stand west of the hub in R0 and engines 2 and
 3 east of it in MY, so that every engine's pins stay on its north and south

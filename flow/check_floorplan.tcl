@@ -385,8 +385,12 @@ result [expr {![llength $unexpected]}] non_scan_flops \
 # CHAINS
 # Each of this level's scan inputs is followed from flop to flop, through the
 # buffers that hold repair may have put on the way, to its scan output. A
-# chain must reach its own output, hold no more than max_chain flops, and
-# together the chains must hold every scan flop.
+# chain that enters a hardened block at scan_in[j] leaves it at scan_out[j]
+# and counts the block's chain j from the block's own report. A flop of this
+# level must stand between a block and any port or other block on the chain,
+# so that no block pin is wired straight to a port. A chain must reach its
+# own output and hold no more than max_chain flops, and together the chains
+# must hold every scan flop and every block chain.
 set max_chain 600
 
 proc next_stage {net} {
@@ -397,9 +401,13 @@ proc next_stage {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master eq $scan_flop && [[$iterm getMTerm] getName] eq "SI"} {
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master getName] eq $scan_flop && $pin eq "SI"} {
         return [list flop $inst]
+      }
+      if {[$master isBlock] && [regexp {^scan_in\[\d+\]$} $pin]} {
+        return [list block $iterm]
       }
     }
     foreach bterm [$current getBTerms] {
@@ -421,31 +429,42 @@ proc next_stage {net} {
   return {}
 }
 
-# A scan input that reaches a hardened block, through buffers, feeds the
-# block's own chains.
-proc reaches_block {net} {
-  set nets [list $net]
-  for {set i 0} {$i < [llength $nets] && $i < 64} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        return 1
+# Chain lengths from a block's report, -1 for a chain it does not list.
+proc block_chain_length {master index} {
+  global build_root block_chain_lengths
+  if {![dict exists $block_chain_lengths $master]} {
+    set lengths {}
+    set path $build_root/$master/reports/scan_chains.txt
+    if {[file exists $path]} {
+      set report [open $path]
+      foreach {line chain length} [regexp -all -inline -line {^chain (\d+) \S+ (\d+)$} [read $report]] {
+        dict set lengths $chain $length
       }
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
+      close $report
+    }
+    dict set block_chain_lengths $master $lengths
+  }
+  if {![dict exists $block_chain_lengths $master $index]} {
+    return -1
+  }
+  return [dict get $block_chain_lengths $master $index]
+}
+
+set block_chain_lengths {}
+set block_inputs 0
+foreach inst $all_macros {
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_in\[\d+\]$} [[$iterm getMTerm] getName]]} {
+      incr block_inputs
     }
   }
-  return 0
 }
 
 set on_chains {}
+set on_blocks {}
 set chain_faults {}
 set chain_count 0
+set through_blocks 0
 set longest 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
@@ -454,8 +473,10 @@ foreach bterm [$block getBTerms] {
     lappend chain_faults "scan_in\[$index\] unconnected"
     continue
   }
-  if {[reaches_block $net]} continue
   set length 0
+  set since_block 0
+  set last_block ""
+  set straight ""
   set end {}
   while {1} {
     lassign [next_stage $net] kind item
@@ -466,7 +487,33 @@ foreach bterm [$block getBTerms] {
       }
       dict set on_chains [$item getName] 1
       incr length
+      incr since_block
       set net [[$item findITerm QN] getNet]
+    } elseif {$kind eq "block"} {
+      set inst [$item getInst]
+      regexp {^scan_in\[(\d+)\]$} [[$item getMTerm] getName] -> inner
+      if {$since_block == 0 && $straight eq ""} {
+        set straight "[expr {$last_block eq "" ? "its port" : $last_block}] straight into [$inst getName]/scan_in\[$inner\]"
+      }
+      set last_block "[$inst getName]/scan_out\[$inner\]"
+      if {[dict exists $on_blocks $last_block]} {
+        set end "loops at $last_block"
+        break
+      }
+      dict set on_blocks $last_block 1
+      set inner_length [block_chain_length [[$inst getMaster] getName] $inner]
+      set output [$inst findITerm scan_out\[$inner\]]
+      if {$inner_length < 0} {
+        set end "[$inst getName] chain $inner, which its report does not list"
+        break
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        set end "$last_block, unconnected"
+        break
+      }
+      incr length $inner_length
+      set since_block 0
+      set net [$output getNet]
     } elseif {$kind eq "port"} {
       set end $item
       break
@@ -476,6 +523,9 @@ foreach bterm [$block getBTerms] {
     }
   }
   incr chain_count
+  if {$last_block ne ""} {
+    incr through_blocks
+  }
   set longest [expr {max($longest, $length)}]
   if {$end ne $index} {
     lappend chain_faults "chain $index ends at $end"
@@ -483,11 +533,16 @@ foreach bterm [$block getBTerms] {
     lappend chain_faults "chain $index holds $length flops"
   } elseif {$length == 0} {
     lappend chain_faults "chain $index is empty"
+  } elseif {$last_block ne "" && $since_block == 0} {
+    lappend chain_faults "chain $index goes from $last_block straight to its port"
+  } elseif {$straight ne ""} {
+    lappend chain_faults "chain $index goes from $straight"
   }
 }
 set off_chain [expr {$scan - [dict size $on_chains]}]
-result [expr {$chain_count > 0 && ![llength $chain_faults] && $off_chain == 0}] scan_chains \
-  "$chain_count chains, longest $longest, $off_chain scan flops off the chains [lrange $chain_faults 0 2]"
+set off_blocks [expr {$block_inputs - [dict size $on_blocks]}]
+result [expr {$chain_count > 0 && ![llength $chain_faults] && $off_chain == 0 && $off_blocks == 0}] scan_chains \
+  "$chain_count chains ($through_blocks through blocks), longest $longest, $off_chain scan flops and $off_blocks block chains off the chains [lrange $chain_faults 0 2]"
 
 puts "$failures misses"
 exit [expr {$failures > 0}]

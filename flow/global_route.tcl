@@ -31,8 +31,8 @@ set reports $out_dir/reports
 # The top's channels leave overflow that the router's extra iterations
 # reduce only slowly (over a minute each), so the global route stops after
 # 20 and leaves the rest to detailed routing.
-tee -file $reports/global_route_usage.txt {global_route -congestion_iterations 20 -allow_congestion \
-  -congestion_report_file $reports/global_route_congestion.rpt -verbose}
+tee -file $reports/global_route_usage.txt [list global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $reports/global_route_congestion.rpt -verbose]
 
 # The reference register of the port budgets is picked again on the routed
 # estimate, as sign-off picks it on the extracted layout.
@@ -54,8 +54,8 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal {*}$setup_repair_optio
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-tee -file $reports/global_route_usage_final.txt {global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/global_route_congestion_final.rpt -verbose}
+tee -file $reports/global_route_usage_final.txt [list global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/global_route_congestion_final.rpt -verbose]
 estimate_parasitics -global_routing
 
 # REPORTS

@@ -1,35 +1,35 @@
 # REGISTER BANKS
-# A register bank is a multi-bit register that stands in a row band right
-# beside the pins of a hardened block that it serves: bit i sits under or
-# over the block pin of the same bus and bit. The bits are dealt in turn to
-# the band's rows in the order of their pins, so that neighbours on one row
-# are several pin pitches apart and the logic in front of each register
-# finds room between them. The registers are fixed before global placement.
+# A register bank stands in a band of rows right beside the pins of a
+# hardened block that it serves, and spans the block's width. Bit b of a
+# register of the bank serves pin b modulo the bus width, and the bits are
+# laid out in the order of their pins, dealt in turn to the band's rows, so
+# that the logic between a register and its pin stays short and finds room
+# between the registers. The registers are fixed before global placement.
 #
-# Each bank in the settings: register name (bits are "<name>[i]_reg"), block
-# instance, block bus, number of rows in the band.
+# Each bank in the settings: registers (bits are "<name>[b]_reg"), block
+# instance, block bus, first row of the band counted from the block's edge,
+# number of rows.
 
-proc bank_rows {block macro rows} {
-  # The rows of the band: the ones nearest the block's pin edge, outside its
-  # halo, on the side where its bus pins are.
+proc bank_rows {block macro side first rows} {
+  # Rows on the given side of the block, nearest first, outside its halo.
   set box [$macro getBBox]
-  set below {}
-  set above {}
+  set band {}
   foreach row [$block getRows] {
     set rb [$row getBBox]
     if {[$rb xMax] <= [$box xMin] || [$rb xMin] >= [$box xMax]} continue
-    if {[$rb yMax] <= [$box yMin]} {
-      lappend below [list [$rb yMin] $row]
-    } elseif {[$rb yMin] >= [$box yMax]} {
-      lappend above [list [$rb yMin] $row]
+    if {$side eq "below" && [$rb yMax] <= [$box yMin]} {
+      lappend band [list [expr {-[$rb yMin]}] $row]
+    } elseif {$side eq "above" && [$rb yMin] >= [$box yMax]} {
+      lappend band [list [$rb yMin] $row]
     }
   }
-  return [list [lrange [lsort -real -decreasing -index 0 $below] 0 [expr {$rows - 1}]] \
-               [lrange [lsort -real -increasing -index 0 $above] 0 [expr {$rows - 1}]]]
+  set band [lsort -integer -index 0 $band]
+  return [lmap entry [lrange $band $first [expr {$first + $rows - 1}]] {lindex $entry 1}]
 }
 
-proc place_register_bank {register block_name bus rows} {
+proc place_register_bank {registers block_name bus first rows} {
   set block [ord::get_db_block]
+
   # Names in the database escape their brackets.
   set macro "NULL"
   set flops [dict create]
@@ -37,43 +37,57 @@ proc place_register_bank {register block_name bus rows} {
     set name [string map {\\ ""} [$inst getName]]
     if {$name eq $block_name} {
       set macro $inst
-    } elseif {[string match "$register\\\[*\\\]_reg" $name]} {
-      dict set flops $name $inst
+      continue
+    }
+    foreach register $registers {
+      if {[regexp "^[string map {. \\. [ \\[ ] \\]} $register]\\\[(\\d+)\\\]_reg\$" $name -> bit]} {
+        dict set flops $register $bit $inst
+      }
     }
   }
   if {$macro eq "NULL"} {
-    error "register bank $register: no block $block_name"
+    error "register bank $registers: no block $block_name"
   }
-  # Pin of each bit, and the register of each bit.
-  set bits {}
+
+  # Pin of each bus bit.
+  set pins {}
   foreach iterm [$macro getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {![regexp "^$bus\\\[(\\d+)\\\]\$" $name -> bit]} continue
-    if {![dict exists $flops "$register\[$bit\]_reg"]} {
-      error "register bank $register: no register for $block_name/$name"
+    if {![regexp "^$bus\\\[(\\d+)\\\]\$" [[$iterm getMTerm] getName] -> bit]} continue
+    set box [$iterm getBBox]
+    dict set pins $bit [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  }
+  set width [dict size $pins]
+  if {!$width} {
+    error "register bank $registers: $block_name has no bus $bus"
+  }
+
+  # Bits in the order of their pins.
+  set bits {}
+  set order 0
+  foreach register $registers {
+    if {![dict exists $flops $register]} {
+      error "register bank: no register $register"
     }
-    set flop [dict get $flops "$register\[$bit\]_reg"]
-    set pin [$iterm getBBox]
-    lappend bits [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMin]}] $flop]
+    dict for {bit flop} [dict get $flops $register] {
+      lassign [dict get $pins [expr {$bit % $width}]] pin_x pin_y
+      lappend bits [list $pin_x $order $bit $flop]
+    }
+    incr order
   }
-  if {[llength $bits] != [dict size $flops]} {
-    error "register bank $register: [dict size $flops] registers for [llength $bits] pins"
-  }
-  if {![llength $bits]} {
-    error "register bank $register: $block_name has no bus $bus"
-  }
+  set bits [lsort -integer -index 2 $bits]
+  set bits [lsort -integer -index 1 $bits]
+  set bits [lsort -integer -index 0 $bits]
+
   set box [$macro getBBox]
-  set pin_y [lindex $bits 0 1]
-  lassign [bank_rows $block $macro $rows] below above
-  set band [expr {$pin_y <= [$box yMin] ? $below : $above}]
+  set side [expr {$pin_y <= [$box yMin] ? "below" : "above"}]
+  set band [bank_rows $block $macro $side $first $rows]
   if {[llength $band] < $rows} {
-    error "register bank $register: fewer than $rows rows beside $block_name"
+    error "register bank $registers: fewer than [expr {$first + $rows}] rows $side $block_name"
   }
 
   # Sites taken in each row of the band, by the cells placed so far.
   set taken [dict create]
-  foreach entry $band {
-    set row [lindex $entry 1]
+  foreach row $band {
     set rb [$row getBBox]
     set spans {}
     foreach inst [$block getInsts] {
@@ -85,38 +99,41 @@ proc place_register_bank {register block_name bus rows} {
     dict set taken [$row getName] $spans
   }
 
+  set columns [expr {([llength $bits] + $rows - 1) / $rows}]
+  set pitch [expr {double([$box getDX]) / $columns}]
   set index 0
-  foreach bit [lsort -integer -index 0 $bits] {
-    lassign $bit pin_x pin_y flop
-    set entry [lindex $band [expr {$index % $rows}]]
-    set row [lindex $entry 1]
+  foreach bit $bits {
+    set flop [lindex $bit 3]
+    set row [lindex $band [expr {$index % $rows}]]
     set rb [$row getBBox]
     set site [[$row getSite] getWidth]
-    set width [[$flop getMaster] getWidth]
-    # First free site at or after the pin, on the row's site grid.
-    set x [expr {[$rb xMin] + (($pin_x - $width / 2 - [$rb xMin]) / $site) * $site}]
+    set flop_width [[$flop getMaster] getWidth]
+
+    # First free site at or after the bit's column, on the row's site grid.
+    set target [expr {round([$box xMin] + ($index / $rows + 0.5) * $pitch - $flop_width / 2)}]
+    set x [expr {[$rb xMin] + max(0, ($target - [$rb xMin]) / $site) * $site}]
     set spans [dict get $taken [$row getName]]
     set moved 1
     while {$moved} {
       set moved 0
       foreach span $spans {
         lassign $span left right
-        if {$x < $right && $left < $x + $width} {
+        if {$x < $right && $left < $x + $flop_width} {
           set x [expr {[$rb xMin] + (($right - [$rb xMin] + $site - 1) / $site) * $site}]
           set moved 1
         }
       }
     }
-    if {$x + $width > [$rb xMax]} {
-      error "register bank $register: no room for [$flop getName] in [$row getName]"
+    if {$x + $flop_width > [$rb xMax]} {
+      error "register bank $registers: no room for [$flop getName] in [$row getName]"
     }
     $flop setOrient [$row getOrient]
     $flop setLocation $x [$rb yMin]
     $flop setPlacementStatus FIRM
-    dict lappend taken [$row getName] [list $x [expr {$x + $width}]]
+    dict lappend taken [$row getName] [list $x [expr {$x + $flop_width}]]
     incr index
   }
-  puts "register bank $register: [llength $bits] bits in $rows rows beside $block_name"
+  puts "register bank $registers: [llength $bits] bits in $rows rows $side $block_name"
 }
 
 # A level without banks leaves the setting out.

@@ -8,7 +8,8 @@ set out_buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 
 # OWN CHAINS
 # A scan input that drives nothing belongs to this level's own chains. The
-# others feed a hardened block's chains, which are stitched inside it.
+# others feed a hardened block's chains, which are stitched inside it and
+# get a head and a tail of this level's flops.
 set chain_ports {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
@@ -47,6 +48,94 @@ if {$clocked != $all_scan} {
   error "$all_scan scan flops, but $clocked of them on exactly one clock"
 }
 
+# BLOCK CHAINS
+# A scan output driven by a hardened block, directly or through the buffers
+# that placement put on the way, carries one of the block's own chains, and
+# the scan input of the same index must feed the block's scan input of that
+# chain. The chain gets a head and a tail of this level's flops on the
+# block's clock. The head keeps the wire from the port off the block's setup
+# arc on its scan input, and the tail keeps the block's clock-to-output arc
+# off the port. The block's report gives the length inside it.
+proc port_source {bterm} {
+  set buffers {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [list $driver $buffers]
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" $buffers]
+}
+
+proc port_load {bterm} {
+  set buffers {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [list [lindex $loads 0] $buffers]
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return [list "" $buffers]
+}
+
+set block_chains {}
+set inner_lengths {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+  lassign [port_source $bterm] output output_buffers
+  if {$output eq "" || ![[[$output getInst] getMaster] isBlock]} continue
+  set inst [$output getInst]
+  set master [[$inst getMaster] getName]
+  regexp {^scan_out\[(\d+)\]$} [[$output getMTerm] getName] -> inner
+
+  if {![dict exists $inner_lengths $master]} {
+    set file [open $build_root/$master/reports/scan_chains.txt]
+    set lengths {}
+    foreach {line chain length} [regexp -all -inline -line {^chain (\d+) \S+ (\d+)$} [read $file]] {
+      dict set lengths $chain $length
+    }
+    close $file
+    dict set inner_lengths $master $lengths
+  }
+  if {![dict exists $inner_lengths $master $inner]} {
+    error "no chain $inner in the report of $master"
+  }
+
+  set input [$inst findITerm scan_in\[$inner\]]
+  lassign [port_load [$block findBTerm scan_in\[$index\]]] load input_buffers
+  if {$input eq "NULL" || $load ne $input} {
+    error "scan_in\[$index\] does not feed [$inst getName]/scan_in\[$inner\] alone"
+  }
+
+  set domains [get_property [get_pins [$inst getName]/scan_out\[$inner\]] clock_domains]
+  if {[llength $domains] != 1 || ![dict exists $flops_by_clock [get_name $domains]]} {
+    error "[$inst getName]/scan_out\[$inner\] is not launched by one clock of this level's flops"
+  }
+  dict set block_chains $index [dict create output $output output_buffers $output_buffers \
+    input $input input_buffers $input_buffers \
+    clock [get_name $domains] length [dict get $inner_lengths $master $inner]]
+}
+
 # CHAINS PER CLOCK
 # Each clock gets chains in proportion to its flops, at least one, and the
 # largest clock takes what rounding leaves.
@@ -69,11 +158,35 @@ dict incr chain_counts $largest [expr {[llength $chain_ports] - $assigned}]
 # Flops are visited in columns of column_width across the long side of the
 # core, up one column and down the next, and each clock's sequence is cut
 # into chains of equal length. A synchronizer's first stage is followed at
-# once by its second, whose D pin it already drives, so the chain adds no
-# load to the first stage and never ends on it.
+# once by its second, so a chain never ends on a first stage and adds no
+# long wire to its net.
 set core [$block getCoreArea]
 set along_x [expr {[$core dx] >= [$core dy]}]
 set column_width [expr {round(5.0 * $dbu)}]
+
+# Synthesis names a second stage after the signal that it drives, so it is
+# found as the scan flop whose D pin the first stage feeds, directly or
+# through inverters and buffers.
+proc second_stage {first} {
+  global scan_master
+  set nets [list [[$first findITerm QN] getNet]]
+  for {set i 0} {$i < [llength $nets] && $i < 8} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getMaster] eq $scan_master && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
 
 proc location {inst} {
   set box [$inst getBBox]
@@ -105,7 +218,10 @@ proc compare_keys {a b} {
 # chain's scan output, taken out of the sequence before it is cut. Only the
 # scan output has a functional budget (the scan input and the SI pins are
 # held by scan_en), so the long link into that flop costs nothing outside
-# shift mode.
+# shift mode. A block chain's head likewise starts with the free flop nearest
+# its scan input and ends with the free flop nearest the block's scan input,
+# both taken before any head or tail is filled, and its tail ends beside its
+# scan output.
 proc port_location {name} {
   global block
   return [box_center [[$block findBTerm $name] getBBox]]
@@ -115,47 +231,144 @@ proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance_to {inst x y} {
+  lassign [location $inst] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+# Free flops of the current clock, synchronizers aside
+proc take_nearest {x y} {
+  global keyed synchronizers
+  set best -1
+  set best_distance 0
+  set position 0
+  foreach entry $keyed {
+    set inst [lindex $entry 1]
+    if {![dict exists $synchronizers [$inst getName]]} {
+      set distance [distance_to $inst $x $y]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    incr position
+  }
+  set inst [lindex $keyed $best 1]
+  set keyed [lreplace $keyed $best $best]
+  return $inst
+}
+
+proc take_nearby {x y count} {
+  global keyed synchronizers
+  set nearby {}
+  foreach entry $keyed {
+    set inst [lindex $entry 1]
+    if {![dict exists $synchronizers [$inst getName]]} {
+      lappend nearby [list [distance_to $inst $x $y] $inst]
+    }
+  }
+  set taken {}
+  foreach entry [lrange [lsort -integer -index 0 $nearby] 0 [expr {$count - 1}]] {
+    dict set taken [lindex $entry 1] 1
+  }
+  set remaining {}
+  foreach entry $keyed {
+    if {![dict exists $taken [lindex $entry 1]]} {
+      lappend remaining $entry
+    }
+  }
+  set keyed $remaining
+  return [dict keys $taken]
+}
+
+# A walk from a block pin, each step to the nearest flop not yet taken. A
+# tail follows it, and a head follows it backwards.
+proc walk_from {x y flops} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance -1
+    set position 0
+    foreach inst $flops {
+      set step [distance_to $inst $x $y]
+      if {$best_distance < 0 || $step < $best_distance} {
+        set best $position
+        set best_distance $step
+      }
+      incr position
+    }
+    set inst [lindex $flops $best]
+    lappend order $inst
+    lassign [location $inst] x y
+    set flops [lreplace $flops $best $best]
+  }
+  return $order
+}
+
 set chains {}
 set port_index 0
 foreach name $clock_names {
-  set keyed {}
+  set on_clock {}
+  foreach inst [dict get $flops_by_clock $name] {
+    dict set on_clock $inst 1
+  }
   set second_stages {}
   set synchronizers {}
   foreach inst [dict get $flops_by_clock $name] {
-    set inst_name [$inst getName]
-    if {[regexp {^(.*)second_stage(.*)$} $inst_name -> prefix suffix]} {
-      set first [$block findInst ${prefix}first_stage$suffix]
-      if {$first ne "NULL" && [$first getMaster] eq $scan_master} {
-        dict set second_stages [$first getName] $inst
-        dict set synchronizers $inst_name 1
-        dict set synchronizers [$first getName] 1
-        continue
-      }
+    if {![string match *first_stage* [$inst getName]]} continue
+    set second [second_stage $inst]
+    if {$second ne "" && [dict exists $on_clock $second]} {
+      dict set second_stages [$inst getName] $second
+      dict set synchronizers [$inst getName] 1
+      dict set synchronizers [$second getName] 1
     }
+  }
+  set keyed {}
+  foreach inst [dict get $flops_by_clock $name] {
+    if {[dict exists $synchronizers [$inst getName]] && ![dict exists $second_stages [$inst getName]]} continue
     lappend keyed [list [serpentine_key $inst] $inst]
   }
 
   set count [dict get $chain_counts $name]
-  set ends {}
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [port_location scan_out\[[lindex $chain_ports [expr {$port_index + $i}]]\]] port_x port_y
-    set best -1
-    set best_distance 0
-    set position 0
-    foreach entry $keyed {
-      set inst [lindex $entry 1]
-      if {![dict exists $synchronizers [$inst getName]]} {
-        lassign [location $inst] x y
-        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $position
-          set best_distance $distance
-        }
-      }
-      incr position
+  set own_ports [lrange $chain_ports $port_index [expr {$port_index + $count - 1}]]
+  set block_ports {}
+  set inner_flops 0
+  dict for {index chain} $block_chains {
+    if {[dict get $chain clock] eq $name} {
+      lappend block_ports $index
+      incr inner_flops [dict get $chain length]
     }
-    lappend ends [lindex $keyed $best 1]
-    set keyed [lreplace $keyed $best $best]
+  }
+
+  set ends {}
+  foreach index [concat $block_ports $own_ports] {
+    dict set ends $index [take_nearest {*}[port_location scan_out\[$index\]]]
+  }
+  set starts {}
+  set entries {}
+  foreach index $block_ports {
+    dict set starts $index [take_nearest {*}[port_location scan_in\[$index\]]]
+  }
+  foreach index $block_ports {
+    dict set entries $index [take_nearest {*}[box_center [[dict get $block_chains $index input] getBBox]]]
+  }
+
+  # Every chain of the clock comes out at the same length, a block chain
+  # counting the flops inside the block. The flops of this level on a block
+  # chain are split evenly between its head and its tail.
+  set balanced [expr {round(double([llength [dict get $flops_by_clock $name]] + $inner_flops) /
+    ($count + [llength $block_ports]))}]
+  foreach index $block_ports {
+    set size [expr {max(3, $balanced - [dict get $block_chains $index length])}]
+    set head_size [expr {max(2, $size / 2)}]
+    lassign [box_center [[dict get $block_chains $index input] getBBox]] input_x input_y
+    set head [take_nearby $input_x $input_y [expr {$head_size - 2}]]
+    set head [concat [list [dict get $starts $index]] [lreverse [walk_from $input_x $input_y $head]] \
+      [list [dict get $entries $index]]]
+    lassign [box_center [[dict get $block_chains $index output] getBBox]] output_x output_y
+    set tail [take_nearby $output_x $output_y [expr {$size - $head_size - 1}]]
+    set tail [concat [walk_from $output_x $output_y $tail] [list [dict get $ends $index]]]
+    lappend chains [list $index $name $head $tail]
   }
 
   set ordered {}
@@ -174,12 +387,14 @@ foreach name $clock_names {
     if {$end < $total && [string match *first_stage* [[lindex $ordered [expr {$end - 1}]] getName]]} {
       incr end
     }
-    set flops [concat [lrange $ordered $start [expr {$end - 1}]] [list [lindex $ends $i]]]
-    lappend chains [list [lindex $chain_ports $port_index] $name $flops]
+    set index [lindex $own_ports $i]
+    set flops [concat [lrange $ordered $start [expr {$end - 1}]] [list [dict get $ends $index]]]
+    lappend chains [list $index $name {} $flops]
     set start $end
     incr port_index
   }
 }
+set chains [lsort -integer -index 0 $chains]
 
 # STITCH
 proc port_net {name} {
@@ -196,24 +411,54 @@ proc port_net {name} {
   return $net
 }
 
-set report [open $out_dir/reports/scan_chains.txt w]
-foreach chain $chains {
-  lassign $chain index clock flops
-  set previous [port_net scan_in\[$index\]]
+proc link {previous flops} {
   foreach inst $flops {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  return $previous
+}
 
-  # The scan output leaves its tie net and gets a buffer of its own beside
-  # the port, so the last flop's functional net sees no port load.
+# A block's scan input leaves the port net for the head, and the buffers
+# left on the way go with their nets.
+proc remove_buffers {buffers} {
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] > 1} break
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+set report [open $out_dir/reports/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index clock head tail
+  set through_block [dict exists $block_chains $index]
+  if {$through_block} {
+    set input [dict get $block_chains $index input]
+    set output [dict get $block_chains $index output]
+    $input disconnect
+    remove_buffers [lreverse [dict get $block_chains $index input_buffers]]
+    $input connect [link [port_net scan_in\[$index\]] $head]
+    set previous [link [$output getNet] $tail]
+  } else {
+    set previous [link [port_net scan_in\[$index\]] $tail]
+  }
+
+  # The scan output leaves its tie net, or the block's scan output, and gets
+  # a buffer of its own beside the port, so the last flop's functional net
+  # sees no port load.
   set bterm [$block findBTerm scan_out\[$index\]]
   set old_net [$bterm getNet]
   if {$old_net ne "NULL"} {
     $bterm disconnect
   }
+  if {$through_block} {
+    remove_buffers [dict get $block_chains $index output_buffers]
+  }
+
   set buffer [odb::dbInst_create $block $out_buffer_master scan_out_buffer_$index]
   set out_net [odb::dbNet_create $block scan_out_net_$index]
   [$buffer findITerm A] connect $previous
@@ -225,8 +470,18 @@ foreach chain $chains {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  puts $report "chain $index $clock [llength $flops]"
-  foreach inst $flops {
+  set length [expr {[llength $head] + [llength $tail]}]
+  if {$through_block} {
+    incr length [dict get $block_chains $index length]
+  }
+  puts $report "chain $index $clock $length"
+  foreach inst $head {
+    puts $report "  [$inst getName]"
+  }
+  if {$through_block} {
+    puts $report "  block [[$output getInst] getName] [[$output getMTerm] getName] [dict get $block_chains $index length]"
+  }
+  foreach inst $tail {
     puts $report "  [$inst getName]"
   }
 }
@@ -254,8 +509,15 @@ foreach net [$block getNets] {
 }
 
 foreach chain $chains {
-  lassign $chain index clock flops
-  puts "chain $index: $clock, [llength $flops] flops"
+  lassign $chain index clock head tail
+  if {[dict exists $block_chains $index]} {
+    set inner [dict get $block_chains $index length]
+    set inst [[dict get $block_chains $index input] getInst]
+    set length [expr {[llength $head] + $inner + [llength $tail]}]
+    puts "chain $index: $clock, $length flops, [llength $head] in the head, $inner in [$inst getName], [llength $tail] in the tail"
+  } else {
+    puts "chain $index: $clock, [llength $tail] flops"
+  }
 }
 
 write_db $out_dir/stitch.odb

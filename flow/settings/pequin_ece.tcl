@@ -81,13 +81,21 @@ set macro_connects {
 }
 
 # PLACEMENT
-# Each half of the gather register stands in the south channel under the
-# drain pins of the inner engine of its side, bit under pin, in a band of
-# twelve rows (flow/register_banks.tcl). The outer engine's drain wires then
-# end under the inner engine, and one 256-bit bus a side runs on to the hub.
+# Register banks (flow/register_banks.tcl), each fixed in a band of rows
+# beside the engine that it serves. Each half of the gather register stands
+# under the drain pins of the inner engine of its side, so that the outer
+# engine's drain wires end there and one 256-bit bus a side runs on to the
+# hub. Each engine's staging entries and coefficients stand over its word
+# pins, so that the word select sits beside the engine and the north channel
+# carries the 256-bit beat once instead of two entries for every engine.
 set register_banks {
-  {u_merge_unit.gather_west {g_engine[1].u_engine} drain_data 12}
-  {u_merge_unit.gather_east {g_engine[2].u_engine} drain_data 12}
+  {u_merge_unit.gather_west {g_engine[1].u_engine} drain_data 0 12}
+  {u_merge_unit.gather_east {g_engine[2].u_engine} drain_data 0 12}
+}
+foreach engine {0 1 2 3} {
+  lappend register_banks \
+    [list u_ingress_unit.stage_data\[$engine\] "g_engine\[$engine\].u_engine" word_data 0 20] \
+    [list u_ingress_unit.stage_coef\[$engine\] "g_engine\[$engine\].u_engine" word_coef 20 4]
 }
 set unstitched_scan_outputs {scan_out\[*\]}
 set placement_density 0.60
