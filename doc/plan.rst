@@ -499,15 +499,10 @@ engines, the hub and two more engines. The engines stand in a band across
 the middle, between a north channel for the word links and a south channel
 for the drain side.
 
-Staging registers. Each engine's two staging entries (512 flops) and
-their coefficients (64) stand in the north channel over the engine, in a
-band of 24 rows across its width, ordered by the word pin that each bit
-serves; the flow fixes them before global placement. The word select then
-sits beside the engine, and the north channel carries the 256-bit beat from
-the hub once for all engines. Left to the placer, the entries stayed in the
-hub and the word selects went to the engines, so that both entries of both
-west engines (1,024 wires) crossed the north channel at the hub's west
-edge, where the global route overflowed.
+Staging registers. The staging entries stand in the hub. Fixed in bands
+over their engines' word pins, with the 256-bit beat carried to each engine,
+they filled the north channel over the west engines and the global route
+diverged (run record top-channel-fix).
 
 Gather register. Each half of the gather register stands in the south
 channel in a band of twelve rows right under the drain pins of the inner
@@ -580,9 +575,9 @@ West column and hub. The west column is 22.68 um wide. It holds the
 descriptor and APB port registers, the queues' logic and the APB bridge
 (about 525 um2 of cells), and the two queue memories in a column on its east
 side, in R0 so that their pins face the logic. The hub takes the remaining
-80.47 um. It holds the port skid, the context table, the merge unit and the
-egress buffer; the staging entries stand over the engines and the gather
-halves under them (see above). The coefficient memory stands in the middle
+80.47 um. It holds the port skid, the context table, the staging entries,
+the merge unit and the egress buffer; the gather halves stand under the
+inner engines (see above). The coefficient memory stands in the middle
 of the hub in R0.
 
 Engine copies. Engines 0 and 1 stand west of the hub in R0 and engines 2 and

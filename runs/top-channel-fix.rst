@@ -101,3 +101,41 @@ which the iterations move into the channels. The middle outline, 4.02:1, is
 taken. It misses the starting utilization of 52% (45.9%), which is listed as
 open; holding 52% with four hardened engines needs either a denser engine or
 horizontal tracks over the engines, both changes of the partition.
+
+Staging registers
+-----------------
+
+On the wider outline the flow's global route (20 iterations, clock-tree
+database) still ended with 11,460 tracks of overflow, nearly all of it
+horizontal over engine 1 beside the hub's west edge. The nets there ran
+from buffers in the hub to logic in the north channel over the west
+engines. A trace back from ``word_data[5]`` of engine 0 found the word
+select's eight inputs in the hub:
+
+::
+
+   word_data[5] <- stage_data[0][5] [0][69] [0][133] [0][197] [0][261]
+                   [0][325] [0][389] [0][453]
+
+The placer had left the staging entries in the hub and taken the word
+selects to the engines, so both entries of both west engines (1,024 wires)
+crossed the north channel at the hub's west edge.
+
+A run with each engine's entries and coefficients (576 flops) fixed in a
+band of 24 rows over its word pins (commit 921f014, together with the
+engine chains' head and tail) met setup after the clock tree (+6.9 ps, from
+-55.1 ps) and moved about 1,300 um2 out of the hub, but its global route
+diverged:
+
+::
+
+   M6              339201        189658           55.91%            29 /  3 / 56650
+   M7              620302        193131           31.13%             5 /  9 / 20611
+   Total          2489589       1358299           54.56%            77 / 37 / 113545
+
+With the 256-bit beat carried to every engine and the banks' own wiring,
+the north channel over the west engines was full, and the router's
+iterations sent nets down over the engines on M7 and along the south
+channel, where the engines leave no horizontal tracks. The banks of the
+staging entries were taken out again; the gather halves and the scan heads
+and tails stay.

@@ -85,17 +85,12 @@ set macro_connects {
 # beside the engine that it serves. Each half of the gather register stands
 # under the drain pins of the inner engine of its side, so that the outer
 # engine's drain wires end there and one 256-bit bus a side runs on to the
-# hub. Each engine's staging entries and coefficients stand over its word
-# pins, so that the word select sits beside the engine and the north channel
-# carries the 256-bit beat once instead of two entries for every engine.
+# hub. The staging entries are left to the placer: banked over the engines,
+# with the 256-bit beat carried to each of them, they overfilled the north
+# channel (run record top-channel-fix).
 set register_banks {
   {u_merge_unit.gather_west {g_engine[1].u_engine} drain_data 0 12}
   {u_merge_unit.gather_east {g_engine[2].u_engine} drain_data 0 12}
-}
-foreach engine {0 1 2 3} {
-  lappend register_banks \
-    [list u_ingress_unit.stage_data\[$engine\] "g_engine\[$engine\].u_engine" word_data 0 20] \
-    [list u_ingress_unit.stage_coef\[$engine\] "g_engine\[$engine\].u_engine" word_coef 20 4]
 }
 set unstitched_scan_outputs {scan_out\[*\]}
 set placement_density 0.60
