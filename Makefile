@@ -17,7 +17,17 @@ BLOCK_NETLISTS := build/gf_engine/synth.v
 BLOCK_VIEWS := build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib build/gf_engine/gf_engine_fast.lib \
   build/gf_engine/reports/final_summary.txt
 STITCH_INPUTS := build/gf_engine/reports/scan_chains.txt
+# The global route leaves about 12,000 tracks of overflow beside the hub's
+# west edge (run record top-channel-fix), where the detailed router's later
+# passes find no room and each takes minutes.
+ROUTE_ITERATIONS := 24
+# On the same estimate the detours of that overflow, clock nets among them,
+# read as misses of up to 880 ps of setup and 500 ps of hold, which repair
+# would only buffer, so the top is not repaired after the global route.
+GLOBAL_ROUTE_REPAIR := 0
 endif
+ROUTE_ITERATIONS ?= 64
+GLOBAL_ROUTE_REPAIR ?= 1
 
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
@@ -72,12 +82,13 @@ cts: place
 
 global_route: cts
 	@$(STAGE) $(OUT)/global_route.stamp $(OUT)/logs/global_route.log \
-	  $(OUT)/cts.odb flow/global_route.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/global_route.tcl
+	  $(OUT)/cts.odb flow/global_route.tcl flow/corners.tcl $(SESSION) -- \
+	  env GLOBAL_ROUTE_REPAIR=$(GLOBAL_ROUTE_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 # DETAILED ROUTE AND FINISH
 route: global_route
 	@$(STAGE) $(OUT)/route.stamp $(OUT)/logs/route.log \
-	  $(OUT)/global_route.odb flow/route.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/route.tcl
+	  $(OUT)/global_route.odb flow/route.tcl flow/corners.tcl $(SESSION) -- env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl
 
 finish: route
 	@$(STAGE) $(OUT)/finish.stamp $(OUT)/logs/finish.log \

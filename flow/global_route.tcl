@@ -48,15 +48,17 @@ report_tns
 # routed estimate and the touched nets are routed again.
 # Slews are kept 10% inside the limit, because extraction after detailed
 # routing reads a little above the global route's estimate.
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -skip_buffer_removal {*}$setup_repair_options
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement -verbose
-tee -file $reports/global_route_usage_final.txt [list global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/global_route_congestion_final.rpt -verbose]
-estimate_parasitics -global_routing
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal {*}$setup_repair_options
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  check_placement -verbose
+  tee -file $reports/global_route_usage_final.txt [list global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/global_route_congestion_final.rpt -verbose]
+  estimate_parasitics -global_routing
+}
 
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

@@ -10,7 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 if {![grt::have_routes]} {
   error "the global route's database holds no guides"
 }
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 check_antennas -report_file $reports/route_antennas.txt
 if {![design_is_routed]} {

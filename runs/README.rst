@@ -188,6 +188,39 @@ counts the router's markers at the end of detailed routing.
      - 6,226
      - top-clock-gates
 
+   * - gather halves under the inner engines, M7 over the engines, outline 355.75 x 88.56 um
+     - pequin_ece
+     - cts
+     - -55.1
+     - -267
+     - -3.4
+     - not routed
+     - not routed
+     - 6,329
+     - top-channel-fix
+
+   * - staging entries banked over the engines, scan heads and tails
+     - pequin_ece
+     - global_route (20 iterations)
+     - +6.9
+     - 0
+     - +6.6
+     - 113,545 tracks
+     - not routed
+     - 6,382
+     - top-channel-fix
+
+   * - staging banks out again
+     - pequin_ece
+     - global_route (20 iterations)
+     - +9.9
+     - 0
+     - -2.5
+     - 12,785 tracks
+     - see below
+     - 6,223
+     - top-channel-fix
+
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults.
 

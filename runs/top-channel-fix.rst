@@ -139,3 +139,19 @@ iterations sent nets down over the engines on M7 and along the south
 channel, where the engines leave no horizontal tracks. The banks of the
 staging entries were taken out again; the gather halves and the scan heads
 and tails stay.
+
+Global route and repair
+-----------------------
+
+Without the staging banks the global route ends with 12,785 tracks of
+overflow after its 20 iterations, again over engine 1 beside the hub's west
+edge (M6 10,474). On that estimate the top read -881 ps of setup (TNS
+-502,811 ps), against +9.9 ps after the clock tree and -32 ps on a global
+route with no iterations, because the iterations detour the overflowing
+nets. Repair on it ran for over ten minutes without finishing its first
+pass and was stopped. Hold repair alone then started from -499.8 ps (TNS
+-56,275 ps, first endpoint ``context_job[53]_reg/SI``), so the detours take
+clock nets too, and it was stopped as well. The top is now not repaired
+after the global route, and its detailed router stops after 24 passes; the
+engine keeps its repairs and 64 passes (its stages reproduced bit for bit).
+The top's timing is therefore first read on the extracted layout.
