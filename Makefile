@@ -18,9 +18,11 @@ BLOCK_VIEWS := build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib 
   build/gf_engine/reports/final_summary.txt
 STITCH_INPUTS := build/gf_engine/reports/scan_chains.txt
 # The global route leaves about 12,000 tracks of overflow beside the hub's
-# west edge (run record top-channel-fix), where the detailed router's later
-# passes find no room and each takes minutes.
-ROUTE_ITERATIONS := 24
+# west edge (run record top-channel-fix). The detailed router's first pass
+# then ends with 145,053 violations after 14 minutes, and the layout cannot
+# come out clean before the floorplan changes, so the router stops after
+# three passes and the layout goes to sign-off as it is.
+ROUTE_ITERATIONS := 3
 # On the same estimate the detours of that overflow, clock nets among them,
 # read as misses of up to 880 ps of setup and 500 ps of hold, which repair
 # would only buffer, so the top is not repaired after the global route.

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and who worked concrete cases through it.
-A second reading of the plan added cases S1 to S5. Each row gives the
+A second reading of the plan added cases S1 to S5, and a reading of the
+split gather register added G1. Each row gives the
 failing case, its severity, what was done, and the bench run or flow run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -142,3 +143,13 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - A context that owes nothing is treated as absent: the beat is
        dropped, counted in DROP_COUNT, and the owed counts stay.
      - ``errors``
+   * - G1
+     - With the gather register split by side, the engine port budgets
+       table said the new 70 um path for ``word_hold`` and ``drain_valid``
+       too, although ``drain_valid`` still passes the OR of all four engines
+       to one hub register and ``word_hold`` has no OR. Equivalence with one
+       register was checked for E = 3, 4 and 5 and found no fault.
+     - low
+     - The table gives ``drain_data`` a row of its own. The 450 ps budget
+       holds on both paths.
+     - ``workload``, bench mutants

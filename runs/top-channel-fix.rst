@@ -155,3 +155,38 @@ clock nets too, and it was stopped as well. The top is now not repaired
 after the global route, and its detailed router stops after 24 passes; the
 engine keeps its repairs and 64 passes (its stages reproduced bit for bit).
 The top's timing is therefore first read on the extracted layout.
+
+Detailed route
+--------------
+
+The top was routed from that global route with the router stopped after its
+fourth pass (43 minutes on eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+   * - violations
+     - 145,053
+     - 73,333
+     - 18,476
+     - 14,527
+
+::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0     10      0     64      0    190      0   1168      0
+   Short               10      2     13      0     22      0    104     47   8004    516    907
+   eolKeepOut          15      0      6      0     64      0    240      0   1875      0    913
+
+Counted by place, 12,953 of the markers lie over engine 1, where top wires
+on M6 cross the engine's obstruction (shorts with the engine and its supply
+straps), and 1,488 in the hub beside it; the channels hold 86. The layout
+therefore has one fault, the hub's west edge, and its fix is the next step:
+fewer wires from the staging entries into the north channel (a select of
+the entry in the hub, with 256 wires an engine, or a wider channel there),
+or the staging entries of the west engines nearer them.

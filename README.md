@@ -15,26 +15,23 @@ SRAM macros.
 
 The picture is the routed engine (`gf_engine`, 62.9 by 59.9 um) with its
 four partial-parity banks, written from `build/gf_engine/6_final.odb`. The
-top level has not been routed yet. After its clock tree it looks like this
-(west column, two engines, hub, two engines, with the hub's logic spread
-into both channels):
+top level (355.8 by 88.6 um) is routed but not clean:
 
-![Top level after the clock tree](doc/images/pequin_ece_cts.png)
+![Routed top level](doc/images/pequin_ece_final.png)
 
 ## Status
 
 The engine is signed off at its own level: `signoff run
 signoff/gf_engine.toml` gave **SIGNOFF PASS** on the RTL, bench and flow of
-commit 45533e8 (run recorded in `runs/signoff.csv`). The global-route
-change of d9a3d89 left the engine's routed database unchanged (its route
-stage stayed up to date on the rerun), and the RTL changes after it are in
-the top's units only. The top level is **not signed off**. It is
-placed and has its clock tree. With the context gates' enables now taken
-from registers (commit 05ba5b8), its setup after the clock tree is -64.1 ps
-at SS (TNS -1,605 ps), from -177.7 ps before (run record top-clock-gates). Its global route
-does not converge: the channels overflow by 84,342 tracks, mostly over the
-two west engines (run record top-global-route). The RTL is not frozen yet,
-because the fix of the channels changes the outline.
+commit 45533e8 (run recorded in `runs/signoff.csv`). Its stages have since
+been rerun after script changes and reproduced its databases bit for bit,
+and the RTL changes after 45533e8 are in the top's units only.
+
+The top level is **not signed off**. TOP_STATUS
+
+The RTL is not frozen: the word link between the hub's staging entries and
+the engines fills the north channel at the hub's west edge, and its fix may
+change the ingress unit or the outline.
 
 Figures of the engine are from its sign-off run. Bench figures are from the
 sign-off bench at both levels. Figures of the top are from the flow's own
