@@ -541,7 +541,7 @@ The first floorplan took 6,120 sites by 306 rows, 330.48 by 82.62 um
 the hub, where the hub's logic (about 4,100 um2 in 3,950 um2 of free hub)
 spread, and the outline was widened to 6,568 sites by 324 rows, 354.67 by
 87.48 um (31,027 um2): the hub by 24.19 um and each channel by 2.43 um
-(run record top-channel-fix). The block therefore starts at 45.9%, below
+(run record top-channel-fix). The block therefore starts at 46.4%, below
 the 52% target, which stays open.
 
 Channels. We count the wires that cross the inner west engine in the top's

@@ -98,7 +98,7 @@ the fixes, in scratch folders:
 With no iterations both wider outlines keep a band of overflow straight
 across the west engines, from the nets between the west column and the hub,
 which the iterations move into the channels. The middle outline, 4.02:1, is
-taken. It misses the starting utilization of 52% (45.9%), which is listed as
+taken. It misses the starting utilization of 52% (45.9% with the synthesis of that run, 46.4% with the final one), which is listed as
 open; holding 52% with four hardened engines needs either a denser engine or
 horizontal tracks over the engines, both changes of the partition.
 

@@ -35,9 +35,25 @@ lib = { slow = "build/gf_engine/gf_engine_slow.lib", fast = "build/gf_engine/gf_
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_engine*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in before placement and chains are stitched after it"
+reason = "scan flops are swapped in before placement and chains are stitched after it; each engine's scan inputs are then fed by a head of top flops"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "bits 31:26 of the completion word are 0 (interface specification, section Egress and completions)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are 32-bit and address bits 1:0 are ignored (interface specification, section Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["ing_credit_engine[2]"]
+reason = "the port is sized for up to five engines, and with four the engine index never reaches 4"
 
 # CROSSINGS
 [[crossing]]
@@ -45,6 +61,20 @@ scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain by reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_sync.d_reg", "u_apb_bridge.acknowledge_sync.d_reg",
+        "u_apb_bridge.apb_reset_flag_reg", "u_apb_bridge.core_reset_flag_reg"]
+modes = ["func"]
+reason = "the APB bridge's request and acknowledge toggles and each domain's reset level, each taken through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address[*]_reg", "u_apb_bridge.held_write_reg", "u_apb_bridge.held_wdata[*]_reg",
+        "u_apb_bridge.held_rdata[*]_reg", "u_apb_bridge.held_error_reg"]
+modes = ["func"]
+reason = "held in the source domain from the toggle's change until the other side has answered, and taken on the synchronized toggle"
 
 # GOALS
 # The interleaved fragment order is held to the same bar as the workload.

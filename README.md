@@ -27,7 +27,17 @@ commit 45533e8 (run recorded in `runs/signoff.csv`). Its stages have since
 been rerun after script changes and reproduced its databases bit for bit,
 and the RTL changes after 45533e8 are in the top's units only.
 
-The top level is **not signed off**. TOP_STATUS
+The top level is **not signed off**. It has been taken through placement,
+clock tree, routing, GDS and hand-off views, and through a full `signoff
+run signoff/pequin_ece.toml` (commit 6d8944f, recorded in
+`runs/signoff.csv`), whose misses are listed in `signoff/pending`. After
+its clock tree it met setup (+9.9 ps at SS) and hold before repair was
+-2.5 ps at FF. Its global route keeps 12,785 tracks of overflow beside the
+hub's west edge, and the detailed route, stopped after four passes, leaves
+14,527 markers there, so every check of the layout fails: the figures of
+timing, IR drop and LVS below describe that faulty layout and not the
+design's margin (run record top-channel-fix). The checks of function,
+constraints, placement, grid, macros, power and corners pass.
 
 The RTL is not frozen: the word link between the hub's staging entries and
 the engines fills the north channel at the hub's west edge, and its fix may
@@ -51,29 +61,39 @@ and on the engine's timing model.
 | engine DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | engine sign-off |
 | engine max transition 120 ps | every pin | met | engine sign-off |
 | engine power, top workload | printed only | 33.3 mW (29.0 mW in the banks, estimates) | engine sign-off |
-| top setup after clock tree, SS | at least 0 | -64.1 ps, TNS -1,605 ps, open | `make LEVEL=pequin_ece cts` at 05ba5b8, cts summary |
-| top hold after clock tree, FF | at least 0 | +4.3 ps | same |
-| top hold buffers after clock tree | at most 10% of cell area | 1,603, 1.9% | same |
-| starting utilization | 52% | 52.2% (block), 60.5% (engine alone) | `make check_floorplan` |
+| top setup, every mode and corner | at least 0 | -750 ps (func, SS), 4,228 of 16,490 endpoints; +9.9 ps after the clock tree | top sign-off, 6d8944f |
+| top hold | at least 0 | -346 ps (func, SS), -341 ps (FF); +6.6 ps after the clock tree before its repair | same |
+| top max transition 120 ps | every pin | 1,372 pins over at SS, worst 1.58 ns | same |
+| top routing and DRC | clean | 14,527 router markers after four passes, 12,953 of them over engine 1 | `make LEVEL=pequin_ece route` |
+| top global route | no overflow | 12,785 tracks after 20 iterations | same |
+| top hold buffers after clock tree | at most 10% of cell area | 2,140, 2.5% | `make LEVEL=pequin_ece cts` |
+| starting utilization | 52% | 46.4% (block, outline 355.75 by 88.56 um), open; 60.5% (engine alone) | `make check_utilization` |
 | SLVT share of cells | at most 32% | 0.06% (engine, routed) | `make check_slvt` |
 | hold buffers, engine | at most 10% of cell area | 2.9% (routed) | `make check_hold_buffers` |
 | cells at synthesis | about 50,000 | 60,680 with E = 4 (28,888 top, 7,948 an engine) | synthesis |
-| top IR drop, DRC, LVS, sign-off timing | | not run: the top is not routed | |
 
 Closed: the engine's layout and its sign-off; scan chains stitched by
-location at both levels with a scan shift simulation that passes on the
-routed engine; the own checks and their bad inputs; coverage in CI;
-hand-off views of the engine.
+location at both levels, with each engine chain given a head and a tail of
+top flops, and a scan shift simulation that passes on the routed engine and
+the routed top; the own checks and their bad inputs; coverage in CI;
+hand-off views of both levels (`make LEVEL=... handoff`).
 
 Open:
 
-- The top's floorplan channels, then its route, GDS and full sign-off,
-  with the flat timing, summed IR drop, SLVT and hold-buffer checks that
-  need it. `make signoff` has not been run as a whole.
-- The top's remaining setup misses after the clock tree: -64.1 ps from
-  engine 3's scan output to the west edge, and -15.9 ps from the ingress
-  head tag into the staging data. The top's register skew is 145 ps at SS.
-- RTL freeze with the fixed outline; it waits for the context gate change.
+- The top's layout. Its global route keeps 12,785 tracks of overflow beside
+  the hub's west edge, where the word links of the west engines (both
+  staging entries of each, 1,024 wires, since the word select sits by the
+  engine) and the west column's wires enter the hub. The detailed route was
+  stopped after four passes with 14,527 markers, nearly all over engine 1,
+  and every layout check of the top's sign-off run fails on it (timing,
+  slew, clock skew, IR drop, routing, LVS shorts). The fix is in the
+  floorplan or the ingress unit (run record top-channel-fix).
+- The starting utilization: 46.4% against 52%, after the outline was
+  widened for the channels.
+- RTL freeze with the fixed outline, which waits for the word-link fix.
+- `make signoff` from a clean checkout has not been run as a whole; the
+  own checks that read the top's sign-off output (flat timing, summed IR
+  drop) ran on a layout that is not clean.
 - The interleaved-order throughput (26.37 against 32.0), listed in
   `signoff/pending`; the cell count above the planned 50,000 (design plan,
   section "Sizing").
@@ -82,9 +102,6 @@ Open:
 
 Known weaknesses:
 
-- The channel widths of the floorplan rest on a wire count that left out
-  the hub's own wiring in the channels; the top's global route shows that
-  they are too narrow.
 - The bench measures the ingress-to-bank latency through the drain, which
   the engine holds until the last word of the beat is written.
 - Mutants of the engine's drain interlock and of storage reset values that
@@ -93,6 +110,8 @@ Known weaknesses:
   is released, so a fault before that is not seen.
 - The scan shift simulation checks each chain's length, ends and polarity,
   not the order of its flops, and does not catch a scan enable stuck high.
+- The top's stitch reads the engine's chain lengths from the engine's
+  report; the scan shift simulation fails if they disagree.
 
 ## Layout of the repository
 
