@@ -217,7 +217,18 @@ counts the router's markers at the end of detailed routing.
      - 0
      - -2.5
      - 12,785 tracks
-     - see below
+     - not routed
+     - 6,223
+     - top-channel-fix
+
+   * - top routed, no repair after the global route, router stopped after four passes (6d8944f)
+     - pequin_ece
+     - finish, sign-off run (SIGNOFF FAIL)
+     - -750
+     - -361,400
+     - -346
+     - 12,785 tracks
+     - 14,527
      - 6,223
      - top-channel-fix
 

@@ -35,7 +35,7 @@ lib = { slow = "build/gf_engine/gf_engine_slow.lib", fast = "build/gf_engine/gf_
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "g_engine*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and chains are stitched after it; each engine's scan inputs are then fed by a head of top flops"
 
