@@ -44,9 +44,10 @@ the engines fills the north channel at the hub's west edge, and its fix may
 change the ingress unit or the outline.
 
 Figures of the engine are from its sign-off run. Bench figures are from the
-sign-off bench at both levels. Figures of the top are from the flow's own
-reports and are estimates: they rest on the memories' typical-only views
-and on the engine's timing model.
+sign-off bench at both levels. Figures of the top are from its sign-off
+run or the flow's own reports, as the last column says; they rest on the
+memories' typical-only views and on the engine's timing model, so they are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,14 +63,18 @@ and on the engine's timing model.
 | engine max transition 120 ps | every pin | met | engine sign-off |
 | engine power, top workload | printed only | 33.3 mW (29.0 mW in the banks, estimates) | engine sign-off |
 | top setup, every mode and corner | at least 0 | -750 ps (func, SS), 4,228 of 16,490 endpoints; +9.9 ps after the clock tree | top sign-off, 6d8944f |
-| top hold | at least 0 | -346 ps (func, SS), -341 ps (FF); +6.6 ps after the clock tree before its repair | same |
+| top hold | at least 0 | -346 ps (func, SS), -341 ps (FF); -2.5 ps (FF) after the clock tree | same |
 | top max transition 120 ps | every pin | 1,372 pins over at SS, worst 1.58 ns | same |
 | top routing and DRC | clean | 14,527 router markers after four passes, 12,953 of them over engine 1 | `make LEVEL=pequin_ece route` |
 | top global route | no overflow | 12,785 tracks after 20 iterations | same |
 | top hold buffers after clock tree | at most 10% of cell area | 2,140, 2.5% | `make LEVEL=pequin_ece cts` |
 | starting utilization | 52% | 46.4% (block, outline 355.75 by 88.56 um), open; 60.5% (engine alone) | `make check_utilization` |
-| SLVT share of cells | at most 32% | 0.06% (engine, routed) | `make check_slvt` |
-| hold buffers, engine | at most 10% of cell area | 2.9% (routed) | `make check_hold_buffers` |
+| top IR drop | at most 2.0% (its share of 3%) | 28.6% VDD, 3.5% VSS, on a layout with a VDD to VSS short | top sign-off, 6d8944f |
+| top LVS | clean | 7 shorts | same |
+| SLVT share of cells | at most 32% | 0.26% of the block (top 0.43%, engine 0.08%), routed | `make check_slvt`, 333c9c1 |
+| hold buffers | at most 10% of cell area | 2.08% of the block (top 2.51%, engine 1.55%), routed | `make check_hold_buffers`, 333c9c1 |
+| reset simulation | no control output unknown | all 8 known | `make check_reset_sim` |
+| scan shift | every chain flushed | 24 chains of the routed top and 2 of the engine pass | `make check_scan_shift_pequin_ece` |
 | cells at synthesis | about 50,000 | 60,680 with E = 4 (28,888 top, 7,948 an engine) | synthesis |
 
 Closed: the engine's layout and its sign-off; scan chains stitched by
