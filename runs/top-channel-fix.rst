@@ -190,3 +190,22 @@ therefore has one fault, the hub's west edge, and its fix is the next step:
 fewer wires from the staging entries into the north channel (a select of
 the entry in the hub, with 256 wires an engine, or a wider channel there),
 or the staging entries of the west engines nearer them.
+
+Sign-off
+--------
+
+``signoff run signoff/pequin_ece.toml -j 8 --record`` on that layout
+(commit 6d8944f) ended with SIGNOFF FAIL. Design, bench, coverage, mutants,
+size, placement, grid, macros, power, corners, parasitics, sdc, constrained
+and exceptions pass. Structure and crossings failed for entries missing
+from the configuration (the specification's constant and unread port bits,
+the APB bridge's toggles and held data); with them added, both pass
+(``--only structure,crossings``). The layout checks fail on the faults
+beside the hub's west edge: setup -750 ps and hold -346 ps at SS, 1,372
+pins over the slew limit, port skew 285 ps, IR drop 28.6% on VDD with a
+VDD to VSS short in LVS, and the router's and the deck's markers. Equiv
+differs only at the engines' scan inputs, which the stitch now feeds from
+top flops. Rtl and gatesim fail for reasons of their own, listed in
+``signoff/pending``. The own checks on the same outputs: flat timing
+-805.4 ps setup, summed drop 29.1%, SLVT 0.26%, hold buffers 2.08%, reset
+simulation and scan shift pass.

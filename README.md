@@ -23,9 +23,9 @@ top level (355.8 by 88.6 um) is routed but not clean:
 
 The engine is signed off at its own level: `signoff run
 signoff/gf_engine.toml` gave **SIGNOFF PASS** on the RTL, bench and flow of
-commit 45533e8 (run recorded in `runs/signoff.csv`). Its stages have since
-been rerun after script changes and reproduced its databases bit for bit,
-and the RTL changes after 45533e8 are in the top's units only.
+commit 45533e8 and again on commit e031800 (figures in
+`runs/signoff.csv`). Its stages were rerun after the script changes in
+between and reproduced its databases bit for bit.
 
 The top level is **not signed off**. It has been taken through placement,
 clock tree, routing, GDS and hand-off views, and through a full `signoff
@@ -70,6 +70,8 @@ estimates.
 | top hold buffers after clock tree | at most 10% of cell area | 2,140, 2.5% | `make LEVEL=pequin_ece cts` |
 | starting utilization | 52% | 46.4% (block, outline 355.75 by 88.56 um), open; 60.5% (engine alone) | `make check_utilization` |
 | top IR drop | at most 2.0% (its share of 3%) | 28.6% VDD, 3.5% VSS, on a layout with a VDD to VSS short | top sign-off, 6d8944f |
+| summed IR drop, top and engine | at most 3% per rail | 29.1% VDD, 4.1% VSS | `make check_ir_sum`, c8f4dfb |
+| flat timing, both levels with SPEF | at least 0 | setup -805.4 ps (func, SS), hold -346.4 ps (SS) | `make check_flat_timing`, c8f4dfb |
 | top LVS | clean | 7 shorts | same |
 | SLVT share of cells | at most 32% | 0.26% of the block (top 0.43%, engine 0.08%), routed | `make check_slvt`, 333c9c1 |
 | hold buffers | at most 10% of cell area | 2.08% of the block (top 2.51%, engine 1.55%), routed | `make check_hold_buffers`, 333c9c1 |
