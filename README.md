@@ -97,10 +97,20 @@ Open:
   floorplan or the ingress unit (run record top-channel-fix).
 - The starting utilization: 46.4% against 52%, after the outline was
   widened for the channels.
+- Gate simulation of the top in test mode: with the engine chains now fed
+  from top flops, shift mode loads functional values into the engines and a
+  bank reads and writes one address in the same cycle; the banks' enables
+  are not held off while scan_en is high (engine RTL).
+- The sign-off's rtl check: 24 flops of the top lose their names in
+  synthesis, and 3,231 points that depend on them stay open.
+- Equiv at the engines' scan inputs, a `tool:` row: the configuration can
+  declare rewired ports but not a block's pins; the scan shift simulation
+  stands in.
 - RTL freeze with the fixed outline, which waits for the word-link fix.
-- `make signoff` from a clean checkout has not been run as a whole; the
-  own checks that read the top's sign-off output (flat timing, summed IR
-  drop) ran on a layout that is not clean.
+- `make signoff` from a clean checkout has not been run as a whole; its
+  steps were run one by one on the build of this session (3069cc0), and
+  the own checks that read the top's sign-off output (flat timing, summed
+  IR drop) ran on a layout that is not clean.
 - The interleaved-order throughput (26.37 against 32.0), listed in
   `signoff/pending`; the cell count above the planned 50,000 (design plan,
   section "Sizing").
