@@ -569,7 +569,16 @@ Every macro keeps a 0.54 um halo, and a further 1.08 um strip beside each
 bank's pin edge is kept free by a soft blockage for the hold buffers of the
 B0 change. The word link, clock, reset and scan pins are on the north edge and
 the drain pins on the south edge, all on M5. The engine routes signals on M2
-to M6.
+to M6, but on M6 only over the middle pair of banks, from 1.08 um beyond
+them on every side (x 21.98 to 40.87 um, y 6.50 to 42.26 um), where M1 to M4
+are the banks' and M6 is the one horizontal layer between the two logic
+columns. Elsewhere M6 holds only the engine's supply straps and is left to
+the top, which routes across the engine there between the straps (see
+Global route of the top). The engine's abstract blocks M1 to M5 whole and
+M6 over that band, and the stage that writes it stops if a signal wire of
+the engine lies on M6 outside the band. With no M6 at all, the engine's own
+global route overflowed by 3,450 tracks over the bank row; with M6 over the
+band alone it has no overflow (run record top-channel-fix).
 
 West column and hub. The west column is 22.68 um wide. It holds the
 descriptor and APB port registers, the queues' logic and the APB bridge
@@ -614,15 +623,23 @@ join the M9 straps, and the M5 straps the M8 straps, through stacked vias
 with a cut pitch of 0.114 um, which keeps the V6 and V8 cuts apart. The top
 routes signals on M2 to M7.
 
-Global route of the top. Over a hardened block whose abstract blocks the
-layers up to M6, the global router also gives M7 no tracks when M7 is its
-top layer, although the block leaves M7 free. The top therefore routes
-globally on M2 to M8 with M8 given no capacity (M8 carries power only), so
-that M7 keeps its tracks over the engines, and detailed routing stops at M7.
-On the placed top of the first floorplan this took the vertical overflow of
-the global route from 13,800 tracks to 14 and the total from 70,901 to
-55,156 tracks, with no congestion iterations (run record
-top-global-route).
+Global route of the top. With the engines blocking M1 to M6, M7 (vertical)
+was the top's only layer over them, so every wire between the west column or
+the west engines and the hub ran along the channels, whose horizontal tracks
+(M2, M4, M6) it overfilled beside the hub's west edge: 12,785 tracks of
+overflow after 20 congestion iterations, and a detailed route that could not
+come out clean (run record top-channel-fix). The engines now leave M6 to the
+top everywhere but over their middle pair of banks, between their supply
+straps: about 70 horizontal tracks in every 5.4 um of their height.
+
+Over a hardened block whose abstract blocks the layers up to the one below
+the top's top layer, the global router also gives that top layer no tracks,
+although the block leaves it free; this was seen with M7 over engines that
+blocked M6. The top therefore routes globally on M2 to M8 with M8 given no
+capacity (M8 carries power only), and detailed routing stops at M7. On the
+placed top of the first floorplan this took the vertical overflow of the
+global route from 13,800 tracks to 14 and the total from 70,901 to 55,156
+tracks, with no congestion iterations (run record top-global-route).
 
 After placement the engine is at 65.0% utilization and the top, counting
 each engine by its placed content, at 59.6%. Counted with every engine's

@@ -44,4 +44,19 @@ dict for {master connects} $macro_connects {
 
 pdngen
 
+# SHARED LAYER
+# Outside its band the shared layer is blocked for the level's own signal
+# routing, and the abstract later leaves it open there for the level above.
+if {[info exists shared_layer]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer $shared_layer]
+  lassign [lmap value $shared_layer_band {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $y0
+  odb::dbObstruction_create $block $layer [$die xMin] $y1 [$die xMax] [$die yMax]
+  odb::dbObstruction_create $block $layer [$die xMin] $y0 $x0 $y1
+  odb::dbObstruction_create $block $layer $x1 $y0 [$die xMax] $y1
+}
+
 write_db $out_dir/pdn.odb

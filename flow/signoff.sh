@@ -13,10 +13,12 @@ step() {
 }
 
 # LEVELS
+# Each sign-off run records its figures in runs/signoff.csv, which is
+# committed with the run's results.
 step make LEVEL=gf_engine handoff
-step signoff run signoff/gf_engine.toml -j 8
+step signoff run signoff/gf_engine.toml -j 8 --record
 step make LEVEL=pequin_ece handoff
-step signoff run signoff/pequin_ece.toml -j 8
+step signoff run signoff/pequin_ece.toml -j 8 --record
 
 # OWN CHECKS
 step make own_checks

@@ -1400,13 +1400,17 @@ module pequin_ece_tb;
     apb_expect(REG_STATUS, 32'h0, 32'h03FF_7F7F, "STATUS before the scan shift");
     apb_expect(REG_OWED, 32'h0, 32'h0FFF_0FFF, "OWED before the scan shift");
 
+    // The shift leaves every register, the engines' included, in a state that no reset has defined, so the
+    // design's own assertions are held off from the shift until both resets have been released, as at power-up.
     @(negedge clk);
+    $assertoff(0, dut);
     scan_en = 1'b1;
     wait_cycles(48);
     @(negedge clk);
     scan_en = 1'b0;
     scan_in = '0;
     minimum_resets();
+    $asserton(0, dut);
 
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after a scan shift and both resets");
     apb_expect(REG_RECON_OWED_LIMIT, 32'(RECON_OWED_LIMIT_RESET), 32'h0000_0FFF, "RECON_OWED_LIMIT after a scan shift and both resets");

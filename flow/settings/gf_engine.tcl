@@ -12,6 +12,18 @@ set utilization_range {0.60 0.65}
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
+# M6 is the engine's own only over the middle pair of banks, where M1 to M4
+# are the banks' and M6 is the one horizontal layer between the two logic
+# columns. Elsewhere the engine leaves M6, apart from its supply straps, to
+# the top, which otherwise has no horizontal layer over the engines: with
+# all of M6 taken, the channels beside the hub overflowed by over 12,000
+# tracks (run record top-channel-fix). The band reaches 1.08 um beyond the
+# banks on every side (x0 y0 x1 y1 in um). With no M6 at all, the engine's
+# own global route overflowed by 3,450 tracks over the bank row; with this
+# band it has none.
+set shared_layer M6
+set shared_layer_band {21.978 6.504 40.868 42.264}
+
 # Banks in one row. R0 has its pins on the west edge and MY on the east, so
 # each pair faces a logic column and the middle two stand back to back. The
 # row is raised 24 nm off the row grid, which puts every data and address pin
