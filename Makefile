@@ -17,15 +17,10 @@ BLOCK_NETLISTS := build/gf_engine/synth.v
 BLOCK_VIEWS := build/gf_engine/gf_engine.lef build/gf_engine/gf_engine_slow.lib build/gf_engine/gf_engine_fast.lib \
   build/gf_engine/reports/final_summary.txt
 STITCH_INPUTS := build/gf_engine/reports/scan_chains.txt
-# The global route leaves about 12,000 tracks of overflow beside the hub's
-# west edge (run record top-channel-fix). The detailed router's first pass
-# then ends with 145,053 violations after 14 minutes, and the layout cannot
-# come out clean before the floorplan changes, so the router stops after
-# three passes and the layout goes to sign-off as it is.
-ROUTE_ITERATIONS := 3
-# On the same estimate the detours of that overflow, clock nets among them,
-# read as misses of up to 880 ps of setup and 500 ps of hold, which repair
-# would only buffer, so the top is not repaired after the global route.
+# Timing repair after the global route does not serve the top: repair_design
+# on the routed estimate of its 41,000 nets had not finished its first pass
+# after 15 minutes (run record top-channel-fix), so the top is repaired up to
+# its clock tree and closed on the routed layout.
 GLOBAL_ROUTE_REPAIR := 0
 endif
 ROUTE_ITERATIONS ?= 64

@@ -66,6 +66,10 @@ source flow/register_banks.tcl
 # GLOBAL PLACEMENT
 release_scan_enable
 set_dont_use $dont_use_cells
-global_placement -timing_driven -density $placement_density
+set placement_options {}
+if {[info exists placement_routability_driven] && $placement_routability_driven} {
+  lappend placement_options -routability_driven
+}
+global_placement -timing_driven {*}$placement_options -density $placement_density
 
 write_db $out_dir/global_place.odb

@@ -93,7 +93,14 @@ set register_banks {
   {u_merge_unit.gather_east {g_engine[2].u_engine} drain_data 0 12}
 }
 set unstitched_scan_outputs {scan_out\[*\]}
-set placement_density 0.60
+# The hub's logic outgrows the hub, and what spills into the channels beside
+# it adds to the wires that converge there. At a target density of 0.72 and
+# with routability-driven placement, which spreads cells out of the crowded
+# channels, the global route on the clock-tree database ended with 273
+# tracks of overflow, against 1,156 at 0.60 without it (run record
+# top-channel-fix).
+set placement_density 0.72
+set placement_routability_driven 1
 
 # CLOCK TREE
 # The clock nets keep the default wire rule. With the builder's rule of
