@@ -58,6 +58,18 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   tee -file $reports/global_route_usage_final.txt [list global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/global_route_congestion_final.rpt -verbose]
   estimate_parasitics -global_routing
+
+  # The nets that the incremental route takes round a detour come back
+  # with longer wires, and on the engine 16 pins then ended over the slew
+  # limit after detailed routing, so the design is repaired once more on
+  # the new routes.
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement
+  check_placement -verbose
+  tee -append -file $reports/global_route_usage_final.txt [list global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/global_route_congestion_final.rpt -verbose]
+  estimate_parasitics -global_routing
 }
 
 # REPORTS

@@ -209,3 +209,101 @@ top flops. Rtl and gatesim fail for reasons of their own, listed in
 ``signoff/pending``. The own checks on the same outputs: flat timing
 -805.4 ps setup, summed drop 29.1%, SLVT 0.26%, hold buffers 2.08%, reset
 simulation and scan shift pass.
+
+M6 over the engines
+-------------------
+
+The cut at the hub's west edge was measured on the clock-tree database of
+that run. Traced through buffers, 1,009 connections crossed x = 150 um:
+229 from the west gather half, 93 word-link wires, and 412 between logic
+cells, most of it hub logic (context table, staging, completion) that
+the placer had spread into the channels over the west engines, with 2,443
+repeaters there. The channels give about 577 horizontal tracks each after
+derating (M2, M4, M6), and over the engines the top had only M7, which is
+vertical, so every one of these wires had to pass in the channels.
+
+Trials, each in a folder of its own from the same synthesis, judged by the
+global route (overflow in tracks; "no iterations" is a global route with
+no congestion iterations, about 10 s; "flow" is the flow's global route
+with 20 iterations on the clock-tree database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - global place, no iterations
+     - clock tree, no iterations
+     - flow
+   * - F
+     - the run above (density 0.60)
+     - 10,488
+     - 8,384
+     - 12,785
+   * - D
+     - density 0.80
+     - 13,305
+     - 5,702
+     - stopped
+   * - E
+     - density 0.72
+     - 9,287
+     - 5,911
+     - stopped
+   * - T1
+     - engine keeps M6 over its bank row only (y 6.50 to 42.26 um)
+     - 3,478
+     - 4,427
+     - 4,421
+   * - T2
+     - as T1 on the 52% outline (331.56 by 83.70 um)
+     - 14,230
+     - 15,397
+     - not run
+   * - T3
+     - T1 with routability-driven placement
+     - 4,402
+     - 3,063
+     - stopped
+   * - T4
+     - T3 at density 0.72
+     - 3,567
+     - 2,687
+     - 2,991
+   * - T5
+     - engine keeps M6 over its middle pair of banks only, density 0.60
+     - 2,314
+     - 2,793
+     - 1,156
+   * - T6
+     - T5 with routability-driven placement at density 0.72
+     - 1,961
+     - 1,678
+     - 273
+
+A denser hub alone (D, E) helped less than the engine change, and D was
+worse than F before the clock tree: the hub's logic does not fit the hub
+at any density that routes. Runs marked stopped were ended once a better
+trial was under way. The engine was then made
+to leave M6 to the top. With no M6 at all its own global route overflowed
+by 3,450 tracks over the bank row, where M1 to M4 are the banks' and M6 is
+the only horizontal layer; with M6 over the whole bank row (T1) it had
+none; with M6 over the middle pair of banks only, where its two logic
+columns meet, it had none either (wire length 68,451 um against 67,554 um
+with all of M6), and the top gained M6 over the rest of each engine. The
+52% outline (T2) overflowed three times as much as the wider one, so the
+wider outline stays. T6 is taken: the flow's global route on its
+clock-tree database ends with 273 tracks of overflow (M6 183, M4 62,
+M2 28), over engine 1 next to the hub and in the south channel beside it.
+
+Its timing on the global route's estimate read -229.9 ps of setup (TNS
+-80,126 ps), against +0.7 ps after the clock tree. The worst paths run
+from the descriptor queues in the west column through the credit
+arbiter, whose logic the placer spread between the west column and the
+hub, and their launch clock reaches the west column about 200 ps later than
+the capture clock reaches the arbiter's registers. repair_design on that
+estimate, which comes before setup repair, had not finished its first
+pass after 15 minutes (a stack sample showed it in the timer's
+invalidation for each net), in incremental and in plain mode alike, so the
+top is not repaired after the global route, and its timing is read on the
+routed layout.
