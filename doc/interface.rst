@@ -557,3 +557,16 @@ the gathered ``drain_data`` of all engines can be ORed.
 
 ``drain_release_valid`` clears the touched bits of one context. It is sent
 when the context is released, after the stripe's last drain.
+
+RTL freeze
+----------
+
+The RTL that this specification describes is frozen with ``NUM_ENGINES`` =
+4, as it stands since commit 1be7eee. ``pequin_ece`` has a die of 355.752
+by 88.560 um with its core 0.54 um inside every edge (354.672 by 87.480
+um), and ``gf_engine`` a die of 62.856 by 59.940 um with its core from
+(0.540, 1.080) to (62.316, 58.860) um. The design plan (section RTL freeze)
+gives how the outlines were reached: the top's outline is wider than the
+synthesized area asks at 52% utilization, because the outline of that size
+did not route. A later change to the RTL or to these ports needs a reason
+from a report, a review or a failing test.

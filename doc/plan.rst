@@ -630,7 +630,13 @@ the west engines and the hub ran along the channels, whose horizontal tracks
 overflow after 20 congestion iterations, and a detailed route that could not
 come out clean (run record top-channel-fix). The engines now leave M6 to the
 top everywhere but over their middle pair of banks, between their supply
-straps: about 70 horizontal tracks in every 5.4 um of their height.
+straps: about 70 horizontal tracks in every 5.4 um of their height. The
+top's own cells (about 6,150 um2 after the clock tree) do not fit the hub,
+and what spills over into the channels beside it adds to the wires
+that converge there, so the top is placed at a target density of 0.72 with
+routability-driven placement, which spreads cells out of crowded channels.
+The flow's global route then ends with 273 tracks of overflow, beside the
+hub's west edge.
 
 Over a hardened block whose abstract blocks the layers up to the one below
 the top's top layer, the global router also gives that top layer no tracks,
@@ -644,4 +650,35 @@ tracks, with no congestion iterations (run record top-global-route).
 After placement the engine is at 65.0% utilization and the top, counting
 each engine by its placed content, at 59.6%. Counted with every engine's
 whole outline, as sign-off counts a hardened block, the top is at 80.8%.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 1be7eee (the last change to
+``rtl/``), with ``NUM_ENGINES`` = 4. The outlines are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization at synthesis
+   * - ``pequin_ece``
+     - 355.752 by 88.560
+     - 0.540 0.540 to 355.212 88.020 (354.672 by 87.480)
+     - 46.4%
+   * - ``gf_engine``
+     - 62.856 by 59.940
+     - 0.540 1.080 to 62.316 58.860 (61.776 by 57.780)
+     - 60.5%
+
+The synthesized area at 52% asks for a core of 27,412 um2, which gave the
+first outline, 331.56 by 83.70 um (core 330.48 by 82.62 um, 52.2%). Its
+global route overflowed in the channels beside the hub, and with the
+engines' M6 open to the top it still overflowed by three times as much as
+the wider outline (run record top-channel-fix, trial T2), so the block is
+frozen on the wider outline and its 52% start stays a listed miss. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+which its commit gives.
 
