@@ -29,7 +29,7 @@ GLOBAL_ROUTE_REPAIR ?= 1
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
 
-.PHONY: signoff block_netlists synth floorplan scan pdn global_place stitch place cts global_route route finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
+.PHONY: signoff block_netlists synth floorplan scan pdn global_place stitch place cts global_route route eco finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
 
 # SYNTHESIS
 synth: block_netlists
@@ -87,9 +87,15 @@ route: global_route
 	@$(STAGE) $(OUT)/route.stamp $(OUT)/logs/route.log \
 	  $(OUT)/global_route.odb flow/route.tcl flow/corners.tcl $(SESSION) -- env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl
 
-finish: route
+# The routed layout is extracted and repaired, and the touched nets routed
+# again (flow/eco.tcl).
+eco: route
+	@$(STAGE) $(OUT)/eco.stamp $(OUT)/logs/eco.log \
+	  $(OUT)/route.odb flow/eco.tcl flow/corners.tcl $(SESSION) -- env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl
+
+finish: eco
 	@$(STAGE) $(OUT)/finish.stamp $(OUT)/logs/finish.log \
-	  $(OUT)/route.odb flow/finish.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/finish.tcl
+	  $(OUT)/eco.odb flow/finish.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/finish.tcl
 
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
-load_corners route
+load_corners eco
 
 # FILL
 # Decaps go into the gaps first, then plain fillers close the rows.

@@ -1,0 +1,147 @@
+source flow/load.tcl
+source flow/corners.tcl
+load_corners route
+set_dont_use $dont_use_cells
+
+# POST-ROUTE ECO
+# The routed layout is extracted, slew, capacitance and hold are repaired on
+# its parasitics, and setup as far as the settings allow. Cells that were
+# there before keep their places; new and resized cells are legalized
+# around them, the global router routes the nets that touch them again, and
+# the detailed router routes the layout anew from the guides.
+# Slew and capacitance are always repaired on the extracted layout; hold and
+# setup as listed. The margins match the global route's repairs. A level's
+# settings may set these first.
+foreach {name value} {eco_repairs {hold setup} eco_slew_margin 10 eco_hold_margin 10} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
+set reports $out_dir/reports
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M6 0.20
+if {[llength $block_views]} {
+  # As in the global route (flow/global_route.tcl): the layer above the top
+  # signal layer is given no capacity, so that the router keeps the top
+  # layer over the blocks.
+  set tech [ord::get_db_tech]
+  set top_layer [$tech findLayer [lindex $signal_layers 1]]
+  set power_layer [$tech findRoutingLayer [expr {[$top_layer getRoutingLevel] + 1}]]
+  set_routing_layers -signal [lindex $signal_layers 0]-[$power_layer getName] \
+    -clock [lindex $clock_layers 0]-[$power_layer getName]
+  set_global_routing_layer_adjustment [$power_layer getName] 1.0
+}
+
+proc extract_layout {name} {
+  global out_dir kit_dir slow_corner fast_corner
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+  set ::clock_tree_built 1
+  read_session_constraints
+}
+
+proc write_eco_reports {tag} {
+  global reports slow_corner fast_corner
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 -scenes $slow_corner > $reports/eco_${tag}_setup.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 -scenes $fast_corner > $reports/eco_${tag}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${tag}_electrical.txt
+  set summary [open $reports/eco_${tag}_summary.txt w]
+  write_stage_summary $summary
+  puts $summary "slew_violations [sta::max_slew_violation_count]"
+  puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
+  close $summary
+}
+
+extract_layout eco_before
+write_eco_reports before
+report_wns
+report_tns
+
+# Each cell's master and place before the repairs.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+if {"hold" in $eco_repairs} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$setup_repair_options
+}
+
+# Only new and resized cells move: the rest is locked while the placer
+# legalizes, and released afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets on every new, resized or moved cell are routed again globally.
+# The detailed router then routes every net from its guides: kept beside
+# the new cells, the old wires of untouched nets no longer met their pins'
+# new access points, and 1,338 nets of the engine came out open after three
+# changed cells (run record post-route-eco).
+set changed {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  lappend changed $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $changed] cells new, resized or moved, on [dict size $touched] nets"
+tee -file $reports/eco_global_route.txt [list global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/eco_congestion.rpt -verbose]
+
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+
+# Extraction drops the router's patches from the wires, so the database is
+# written first.
+write_db $out_dir/eco.odb
+extract_layout eco_after
+write_eco_reports after
+set summary [open $reports/eco_summary.txt w]
+puts $summary "cells_changed [llength $changed]"
+puts $summary "nets_touched [dict size $touched]"
+close $summary
+report_wns
+report_tns

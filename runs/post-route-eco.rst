@@ -1,0 +1,81 @@
+Post-route ECO stage
+====================
+
+The flow had no stage that repairs the routed layout. The engine's sign-off
+run of the release build (commit 7177e54) failed only its slew item: two
+pins over the 120 ps limit at SS by under 2 ps
+(``product_data[0][196]_reg/D`` at 121.2 ps and ``_13654_/Y`` at 120.5 ps),
+on a layout whose global route had been repaired with a 10% slew margin.
+Slew read on the extracted layout is a little above the global route's
+estimate, and only a repair on the extracted layout closes that gap.
+
+The stage (``make LEVEL=... eco``, flow/eco.tcl) reads the routed database,
+extracts it, repairs slew and capacitance (10% margin), hold (10 ps) and
+setup, legalizes the new and resized cells with every other cell locked,
+routes the touched nets again globally, routes the layout in detail and
+extracts it once more. The finish stage reads its database.
+
+First version: old wires kept
+-----------------------------
+
+The first version destroyed the wires of the nine nets on the three changed
+cells only and kept the rest of the routed layout. In the detailed router's
+guide pass, 1,338 nets that the repair had not touched reported pins that
+their guides did not reach (``pin not visited``), and the router ended with
+``checkConnectivity break, net scan_en``. A fresh session on the same
+database crashed at the same point. Each step of the stage run alone on the
+routed database (incremental global route with no change; repair and
+legalization; locking and unlocking every cell; extraction; destroying the
+wires of two nets) left the guide pass clean, so the fault needs the
+changed cells together with the old wires. With every signal wire
+destroyed and the guides kept, the guide pass was clean; the stage does
+that, and the detailed route runs in full again.
+
+Result on the engine
+--------------------
+
+``make LEVEL=gf_engine eco`` on the routed engine of commit 7177e54, four
+threads, 556 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (extracted layout)
+     - before the ECO
+     - after the ECO
+   * - cells changed
+     - 
+     - 3 (2 buffers added, 1 cell resized), on 9 nets
+   * - pins over the slew limit
+     - 2
+     - 0
+   * - setup WNS at SS (ps)
+     - +8.8
+     - +9.3
+   * - hold WNS at FF (ps)
+     - +10.6
+     - +10.5
+   * - cell area (um2)
+     - 1,259.7
+     - 1,260.1
+   * - router markers
+     - 0
+     - 0
+
+The figures are the stage's own reports (``eco_before_summary.txt`` and
+``eco_after_summary.txt``), read with the flow's views, not sign-off's.
+
+Sign-off of the repaired engine
+-------------------------------
+
+The first sign-off run of the repaired engine failed its routing and DRC
+items: 8,642 M2 minimum-area markers (and more on M3 to M5, corner
+spacings among them) and two database wires missing from the GDS. The
+stage had written its database after the second extraction, and extraction
+drops the router's patches from the wires. The stage now writes the
+database straight after detailed routing, as the finish stage does. With
+that, ``signoff run signoff/gf_engine.toml --out build/signoff/gf_engine_eco``
+passed every item, among them slew (all 14 electrical items), routing, DRC,
+LVS and slack (setup +8.4 ps at SS, hold +10.5 ps at FF), and failed only
+because the pending list still held a row for the slew item; the row was
+then removed.
