@@ -136,6 +136,93 @@ proc place_register_bank {registers block_name bus first rows} {
   puts "register bank $registers: [llength $bits] bits in $rows rows $side $block_name"
 }
 
+# REGISTER CLUSTERS
+# A register cluster stands in a box of the core, beside the logic that it
+# serves, where the placer would otherwise spread it between its far ends.
+# Its registers fill the box's rows from the bottom, each half its width
+# from the next so that the logic between them finds room, clear of any
+# cell placed so far, and are fixed before global placement.
+#
+# Each cluster in the settings: name, box {x0 y0 x1 y1} in um, and the glob
+# patterns of its register instances.
+proc place_register_cluster {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend flops [list $inst_name $inst]
+        break
+      }
+    }
+  }
+  if {![llength $flops]} {
+    error "register cluster $name: no register matches $patterns"
+  }
+  set flops [lmap entry [lsort -dictionary -index 0 $flops] {lindex $entry 1}]
+
+  set rows {}
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb yMin] >= $y0 && [$rb yMax] <= $y1 && [$rb xMax] > $x0 && [$rb xMin] < $x1} {
+      lappend rows [list [$rb yMin] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+
+  set index 0
+  foreach row $rows {
+    if {$index >= [llength $flops]} break
+    set rb [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set spans {}
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} continue
+      set ib [$inst getBBox]
+      if {[$ib yMin] >= [$rb yMax] || [$ib yMax] <= [$rb yMin]} continue
+      lappend spans [list [$ib xMin] [$ib xMax]]
+    }
+    set x [expr {[$rb xMin] + max(0, ($x0 - [$rb xMin] + $site - 1) / $site) * $site}]
+    while {$index < [llength $flops]} {
+      set flop [lindex $flops $index]
+      set width [[$flop getMaster] getWidth]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach span $spans {
+          lassign $span left right
+          if {$x < $right + $site && $left < $x + $width + $site} {
+            set x [expr {[$rb xMin] + (($right + $site - [$rb xMin] + $site - 1) / $site) * $site}]
+            set moved 1
+          }
+        }
+      }
+      if {$x + $width > min($x1, [$rb xMax])} break
+      $flop setOrient [$row getOrient]
+      $flop setLocation $x [$rb yMin]
+      $flop setPlacementStatus FIRM
+      lappend spans [list $x [expr {$x + $width}]]
+      set x [expr {$x + $width + ($width / 2 / $site) * $site}]
+      incr index
+    }
+  }
+  if {$index < [llength $flops]} {
+    error "register cluster $name: room for $index of [llength $flops] registers in its box"
+  }
+  puts "register cluster $name: $index registers in [llength $rows] rows"
+}
+
+if {![info exists register_clusters]} {
+  set register_clusters {}
+}
+foreach cluster $register_clusters {
+  place_register_cluster {*}$cluster
+}
+
 # A level without banks leaves the setting out.
 if {![info exists register_banks]} {
   set register_banks {}

@@ -92,6 +92,19 @@ set register_banks {
   {u_merge_unit.gather_west {g_engine[1].u_engine} drain_data 0 12}
   {u_merge_unit.gather_east {g_engine[2].u_engine} drain_data 0 12}
 }
+# The credit arbiter decides from the heads of the descriptor queues in the
+# west column, and its registers, its copies of the context table's state
+# among them, stand beside them. Left to the placer they were spread between
+# the west column and the hub, and the queue head to grant path crossed the
+# 126 um of the west engines twice in one cycle (-303 ps of setup on the
+# global route's estimate, run record top-timing-closure). The context
+# table's tag registers, which the copies pulled out of the hub, stand at
+# the hub's west edge beside the ingress unit that reads them.
+set register_clusters {
+  {credit_arbiter {1.0 22.0 12.0 45.0}
+    {u_credit_arbiter.* grant_data* grant_select* g_queue?0?.u_queue.pop_reg g_queue?1?.u_queue.pop_reg}}
+  {context_tags {150.0 30.0 162.0 45.0} {context_tags*}}
+}
 set unstitched_scan_outputs {scan_out\[*\]}
 # The hub's logic outgrows the hub, and what spills into the channels beside
 # it adds to the wires that converge there. At a target density of 0.72 and
