@@ -232,6 +232,83 @@ counts the router's markers at the end of detailed routing.
      - 6,223
      - top-channel-fix
 
+   * - engine keeps M6 over its middle pair of banks only; release build of 7177e54
+     - gf_engine
+     - finish, sign-off run (SIGNOFF FAIL: two pins over the slew limit)
+     - +7.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,260
+     - post-route-eco
+
+   * - top, engines' M6 open outside their middle banks, density 0.72, routability-driven; release build of 7177e54
+     - pequin_ece
+     - finish, sign-off run (SIGNOFF FAIL)
+     - -218.5
+     - -25,460
+     - -85.5
+     - 817 tracks
+     - 16
+     - 6,178
+     - top-timing-closure
+
+   * - post-route ECO stage on the engine
+     - gf_engine
+     - eco, finish, sign-off run (all items pass; the run fails only the pending row of the slew item)
+     - +8.4
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,260
+     - post-route-eco
+
+   * - T7: credit arbiter's registers in the west column, clock buffers every 40 um
+     - pequin_ece
+     - global_route
+     - -407.4
+     - -582,143
+     - -201.2
+     - 0
+     - not routed
+     - 6,345
+     - top-timing-closure
+
+   * - T8: credit arbiter's registers in the west column
+     - pequin_ece
+     - global_route
+     - -367.4
+     - -609,865
+     - -162.8
+     - 0
+     - not routed
+     - 6,331
+     - top-timing-closure
+
+   * - T9: as T8, its copies of the context state at the hub's west edge
+     - pequin_ece
+     - global_route
+     - -333.7
+     - -410,519
+     - -128.6
+     - 1,725 tracks
+     - not routed
+     - 6,268
+     - top-timing-closure
+
+   * - T10: as T8, the context table's tag registers at the hub's west edge
+     - pequin_ece
+     - global_route
+     - -298.2
+     - -28,568
+     - -68.0
+     - 191 tracks
+     - not routed
+     - 6,171
+     - top-timing-closure
+
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults.
 

@@ -13,41 +13,67 @@ SRAM macros.
 
 ![Routed engine](doc/images/gf_engine_final.png)
 
-The picture is the routed engine (`gf_engine`, 62.9 by 59.9 um) with its
-four partial-parity banks, written from `build/gf_engine/6_final.odb`. The
-top level (355.8 by 88.6 um) is routed but not clean:
+The routed engine (`gf_engine`, 62.9 by 59.9 um) with its four
+partial-parity banks, and below it the routed top level (355.8 by 88.6 um)
+with its four engines, both from the release build of commit 7177e54
+(`build/LEVEL/final.png`). The top is routed but not clean.
 
 ![Routed top level](doc/images/pequin_ece_final.png)
 
 ## Status
 
-The engine is signed off at its own level: `signoff run
-signoff/gf_engine.toml` gave **SIGNOFF PASS** on the RTL, bench and flow of
-commit 45533e8 and again on commit e031800 (figures in
-`runs/signoff.csv`). Its stages were rerun after the script changes in
-between and reproduced its databases bit for bit.
+**Release build.** `make signoff` ran on a clean clone of commit 7177e54,
+with an empty build folder, and took both levels from their RTL to GDS and
+hand-off views, ran `signoff run` at each level in both modes (func and
+shift) at every corner, and then the own checks and their bad inputs, in
+1 h 25 min. Its figures are in `runs/signoff.csv`, and every item that it
+failed is listed with its figure and cause in `signoff/pending`:
 
-The top level is **not signed off**. It has been taken through placement,
-clock tree, routing, GDS and hand-off views, and through a full `signoff
-run signoff/pequin_ece.toml` (commit 6d8944f, recorded in
-`runs/signoff.csv`), whose misses are listed in `signoff/pending`. After
-its clock tree it met setup (+9.9 ps at SS) and hold before repair was
--2.5 ps at FF. Its global route keeps 12,785 tracks of overflow beside the
-hub's west edge, and the detailed route, stopped after four passes, leaves
-14,527 markers there, so every check of the layout fails: the figures of
-timing, IR drop and LVS below describe that faulty layout and not the
-design's margin (run record top-channel-fix). The checks of function,
-constraints, placement, grid, macros, power and corners pass.
+- `gf_engine`: **SIGNOFF FAIL**, on one item only: two pins over the
+  120 ps slew limit at SS by under 2 ps. Everything else passed, routing,
+  DRC, LVS, IR drop and timing at every mode and corner among it.
+- `pequin_ece`: **SIGNOFF FAIL**: slack, electrical, clocks, routing, LVS,
+  DRC and IR drop fail on the routed top, the engine scan inputs fail the
+  rtl and equiv comparisons (a `tool:` row each), and the interleaved
+  throughput goal is missed. Placement, grid, size, structure, design,
+  parasitics, corners, crossings, bench, coverage, macros, exceptions,
+  constraints, SDC, power, gate simulation and mutants pass.
+- Own checks: SLVT share, hold-buffer area, reset simulation and the scan
+  shift simulations at both levels pass; flat timing, utilization and the
+  summed IR drop fail; every check refused its bad input.
 
-The RTL is not frozen: the word link between the hub's staging entries and
-the engines fills the north channel at the hub's west edge, and its fix may
-change the ingress unit or the outline.
+**After the release.** A post-route ECO stage (`make LEVEL=... eco`)
+repairs slew, capacitance, hold and setup on the extracted layout. On the
+engine it fixed both slew pins, and a sign-off run of the repaired engine
+(`build/signoff/gf_engine_eco`, commit of the stage) passed every item;
+the engine's pending row was then removed (run record post-route-eco). On
+the top, the credit arbiter's registers now stand in the west column beside
+the descriptor queues and the context table's tag registers at the hub's
+west edge (`register_clusters`): on the global route's estimate the
+failing endpoints fell from -71,162 ps of TNS to -28,568 ps and the
+overflow from 817 to 191 tracks (trial T10, run record top-timing-closure).
+Neither change has been through a full `make signoff` yet, so the
+pending rows of the top still hold the release's figures.
 
-Figures of the engine are from its sign-off run. Bench figures are from the
-sign-off bench at both levels. Figures of the top are from its sign-off
-run or the flow's own reports, as the last column says; they rest on the
-memories' typical-only views and on the engine's timing model, so they are
-estimates.
+**RTL freeze.** The RTL is frozen as it stands since commit 1be7eee, with
+NUM_ENGINES = 4. The outlines are fixed:
+
+| level | die (um) | core (um) | utilization at synthesis |
+|---|---|---|---|
+| `pequin_ece` | 355.752 by 88.560 | 0.540 0.540 to 355.212 88.020 (354.672 by 87.480) | 46.4% |
+| `gf_engine` | 62.856 by 59.940 | 0.540 1.080 to 62.316 58.860 (61.776 by 57.780) | 60.5% |
+
+The top's outline derived from the synthesized area at 52% (331.56 by
+83.70 um) did not route (trial T2, run record top-channel-fix), so the top
+keeps the wider outline and the 52% start is a listed miss. Later RTL
+changes need a reason from a report, a review or a failing test. The
+interface specification and the design plan, each in its section "RTL
+freeze", say the same.
+
+Figures of the release build are from its sign-off runs (commit 7177e54).
+Bench figures are from the sign-off bench at both levels. Top figures rest
+on the memories' typical-only views and on the engine's timing model, so
+they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,74 +83,78 @@ estimates.
 | lockstep start | printed only | 27.12 | bench `+test=lockstep` |
 | coverage, lines and branches | at least 90% | engine 100% and 100%; top 100% and 100% with one exclusion | `signoff run --only coverage` |
 | bench mutants | 26 of 30, 14 of 20 | engine 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants` |
-| engine setup and hold, every mode and corner | at least 0 | +7.7 ps setup (func, SS), +10.2 ps hold (func, FF) | engine sign-off |
-| engine IR drop | at most 1.0% (its share of 3%) | 0.54% on VDD and VSS | engine sign-off |
-| engine DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | engine sign-off |
-| engine max transition 120 ps | every pin | met | engine sign-off |
-| engine power, top workload | printed only | 33.3 mW (29.0 mW in the banks, estimates) | engine sign-off |
-| top setup, every mode and corner | at least 0 | -750 ps (func, SS), 4,228 of 16,490 endpoints; +9.9 ps after the clock tree | top sign-off, 6d8944f |
-| top hold | at least 0 | -346 ps (func, SS), -341 ps (FF); -2.5 ps (FF) after the clock tree | same |
-| top max transition 120 ps | every pin | 1,372 pins over at SS, worst 1.58 ns | same |
-| top routing and DRC | clean | 14,527 router markers after four passes, 12,953 of them over engine 1 | `make LEVEL=pequin_ece route` |
-| top global route | no overflow | 12,785 tracks after 20 iterations | same |
-| top hold buffers after clock tree | at most 10% of cell area | 2,140, 2.5% | `make LEVEL=pequin_ece cts` |
-| starting utilization | 52% | 46.4% (block, outline 355.75 by 88.56 um), open; 60.5% (engine alone) | `make check_utilization` |
-| top IR drop | at most 2.0% (its share of 3%) | 28.6% VDD, 3.5% VSS, on a layout with a VDD to VSS short | top sign-off, 6d8944f |
-| summed IR drop, top and engine | at most 3% per rail | 29.1% VDD, 4.1% VSS | `make check_ir_sum`, c8f4dfb |
-| flat timing, both levels with SPEF | at least 0 | setup -805.4 ps (func, SS), hold -346.4 ps (SS) | `make check_flat_timing`, c8f4dfb |
-| top LVS | clean | 7 shorts | same |
-| SLVT share of cells | at most 32% | 0.26% of the block (top 0.43%, engine 0.08%), routed | `make check_slvt`, 333c9c1 |
-| hold buffers | at most 10% of cell area | 2.08% of the block (top 2.51%, engine 1.55%), routed | `make check_hold_buffers`, 333c9c1 |
-| reset simulation | no control output unknown | all 8 known | `make check_reset_sim` |
-| scan shift | every chain flushed | 24 chains of the routed top and 2 of the engine pass | `make check_scan_shift_pequin_ece` |
-| cells at synthesis | about 50,000 | 60,680 with E = 4 (28,888 top, 7,948 an engine) | synthesis |
+| engine setup and hold, every mode and corner | at least 0 | +7.9 ps setup (func, SS), +10.6 ps hold (func, FF); with the ECO +8.4 and +10.5 | release; `gf_engine_eco` |
+| engine max transition 120 ps | every pin | 2 pins over (121.2 ps); with the ECO none | release; `gf_engine_eco` |
+| engine IR drop | at most 1.0% (its share of 3%) | passes | release |
+| engine DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | release |
+| engine power, top workload | printed only | 33.4 mW | release |
+| top setup, every mode and corner | at least 0 | -218.5 ps (func, SS), 1,171 of 16,490 endpoints; -52.8 ps at 5 outputs | release |
+| top hold | at least 0 | -85.5 ps (func, FF), 404 endpoints | release |
+| top max transition 120 ps | every pin | 851 pins over at SS, worst 844 ps; 1 over its capacitance | release |
+| top port skew | at most 47.2 ps | 131.6 ps (func, SS) | release |
+| top routing | clean | 18 markers on three nets at engine 1's M6 obstruction | release |
+| top global route | no overflow | 817 tracks after 20 iterations; 191 in trial T10 | release; T10 |
+| top LVS | clean | one short, VDD to VSS through one net | release |
+| top DRC | clean | M6 and M7 widths over 640 nm (169 and 31), four M6 spacings | release |
+| top IR drop | at most 2.0% (its share of 3%) | 19.6% VDD, 3.5% VSS, on a layout with a VDD to VSS short | release |
+| summed IR drop, top and engine | at most 3% per rail | 20.1% VDD, 4.1% VSS | `make check_ir_sum`, release |
+| flat timing, both levels with SPEF | at least 0 | setup -218.5 ps (func, SS), hold -82.3 ps (FF) | `make check_flat_timing`, release |
+| SLVT share of cells | at most 32% | 0.40% of 79,209 cells (top 0.42%, engine 0.37%) | `make check_slvt`, release |
+| hold buffers | at most 10% of cell area | 2.00% of the block (top 2.29%, engine 1.64%) | `make check_hold_buffers`, release |
+| starting utilization | 52% | 46.43% (top's core), open; 60.52% (engine alone) | `make check_utilization`, release |
+| reset simulation | no control output unknown | all 8 known over 246 cycles | `make check_reset_sim`, release |
+| scan shift | every chain flushed | 24 chains of the routed top and 2 of the engine pass | `make check_scan_shift_*`, release |
+| cells at synthesis | about 50,000 | 61,698 with E = 4 (29,906 top, 7,948 an engine) | release |
 
-Closed: the engine's layout and its sign-off; scan chains stitched by
-location at both levels, with each engine chain given a head and a tail of
-top flops, and a scan shift simulation that passes on the routed engine and
-the routed top; the own checks and their bad inputs; coverage in CI;
-hand-off views of both levels (`make LEVEL=... handoff`).
+Closed: the first full pass of both levels from RTL to GDS and hand-off
+views, through a full `signoff run` at each level, from a clean `make
+signoff` (release build of 7177e54), with every miss listed in
+`signoff/pending`; RTL freeze with the fixed outlines; scan chains stitched
+by location at both levels with a scan shift simulation that passes on
+both routed levels; the own checks and their bad inputs; coverage in CI;
+hand-off views of both levels (`make LEVEL=... handoff`); a post-route ECO
+stage that brought the engine through every sign-off item.
 
 Open:
 
-- The top's layout. Its global route keeps 12,785 tracks of overflow beside
-  the hub's west edge, where the word links of the west engines (both
-  staging entries of each, 1,024 wires, since the word select sits by the
-  engine) and the west column's wires enter the hub. The detailed route was
-  stopped after four passes with 14,527 markers, nearly all over engine 1,
-  and every layout check of the top's sign-off run fails on it (timing,
-  slew, clock skew, IR drop, routing, LVS shorts). The fix is in the
-  floorplan or the ingress unit (run record top-channel-fix).
-- The starting utilization: 46.4% against 52%, after the outline was
-  widened for the channels.
-- Gate simulation of the top in test mode: with the engine chains now fed
-  from top flops, shift mode loads functional values into the engines and a
-  bank reads and writes one address in the same cycle; the banks' enables
-  are not held off while scan_en is high (engine RTL).
-- The sign-off's rtl check: 24 flops of the top lose their names in
-  synthesis, and 3,231 points that depend on them stay open.
-- Equiv at the engines' scan inputs, a `tool:` row: the configuration can
-  declare rewired ports but not a block's pins; the scan shift simulation
-  stands in.
-- RTL freeze with the fixed outline, which waits for the word-link fix.
-- `make signoff` from a clean checkout has not been run as a whole; its
-  steps were run one by one on the build of this session (3069cc0), and
-  the own checks that read the top's sign-off output (flat timing, summed
-  IR drop) ran on a layout that is not clean.
-- The interleaved-order throughput (26.37 against 32.0), listed in
-  `signoff/pending`; the cell count above the planned 50,000 (design plan,
-  section "Sizing").
-- A post-route ECO stage: a first trial left 251,217 router markers and was
-  taken out (run record engine-route).
+- Top timing: -218.5 ps setup and -85.5 ps hold in the release build. The
+  worst paths ran from the descriptor queues in the west column to the
+  credit arbiter, which the placer had spread to the hub; that is fixed at
+  global route (T10), where the core reset's fanout into the west column
+  now binds (-298.2 ps at one endpoint, -55 ps elsewhere). The west half
+  of the clock tree is clocked about 130 ps after the hub, which breaks the
+  port skew limit (run record top-timing-closure).
+- Top layout: 817 tracks of global-route overflow at the hub's west edge,
+  18 router markers and one VDD to VSS short on a net over engine 1, and
+  DRC width faults where parallel M6 and M7 wires merge beside engine 1;
+  the IR drop figures are read on that shorted layout.
+- Top slew: 851 pins over the limit; the top was repaired up to its clock
+  tree only. The ECO stage repairs it on the routed layout, not yet run to
+  sign-off at the top.
+- The engine scan inputs in the rtl and equiv comparisons, two `tool:`
+  rows: the configuration can declare rewired ports but not a block's
+  pins; the scan shift simulation stands in.
+- The starting utilization (46.4% against 52%); the interleaved-order
+  throughput (26.37 against 32.0); the cell count above the planned 50,000
+  (design plan, section "Sizing").
+- A full `make signoff` with the ECO stage and the register clusters.
 
 Known weaknesses:
 
+- The rtl check is told of nine registers that synthesis merges or renames
+  (`[[retimed]]` in the top's configuration); the cause is traced for three
+  of them (a merge of equal registers and the naming of unpacked arrays)
+  and not for the other six.
+- The global route's overflow of the top changes by hundreds of tracks
+  with small changes of placement (0, 191, 817 and 1,725 in the trials),
+  so one trial's figure does not carry over to the next build.
 - The bench measures the ingress-to-bank latency through the drain, which
   the engine holds until the last word of the beat is written.
 - Mutants of the engine's drain interlock and of storage reset values that
   no output reads survive, because the hub never lets those cases arise.
 - The design's assertions are held off in the bench until the first reset
-  is released, so a fault before that is not seen.
+  is released and during a scan shift until the next reset, so a fault in
+  those windows is not seen.
 - The scan shift simulation checks each chain's length, ends and polarity,
   not the order of its flops, and does not catch a scan enable stuck high.
 - The top's stitch reads the engine's chain lengths from the engine's
@@ -165,7 +195,8 @@ and the top's synthesized netlist.
     make signoff                     # both levels, sign-off at each, own checks
 
 The stages are synth, floorplan, scan, pdn, global_place, stitch, place,
-cts, global_route, route, finish (fill, extraction, `6_final.*`) and gds.
+cts, global_route, route, eco (repair on the extracted layout and a new
+detailed route), finish (fill, extraction, `6_final.*`) and gds.
 `abstract` writes a level's LEF and its Liberty at SS, TT and FF, one corner
 a session, and `handoff` gathers GDS, LEF, Liberty, netlist, SPEF and the
 SDC of each mode in `build/LEVEL/handoff/`. Each stage reruns when the
