@@ -79,7 +79,7 @@ cts: place
 
 global_route: cts
 	@$(STAGE) $(OUT)/global_route.stamp $(OUT)/logs/global_route.log \
-	  $(OUT)/cts.odb flow/global_route.tcl flow/corners.tcl $(SESSION) -- \
+	  $(OUT)/cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/corners.tcl $(SESSION) -- \
 	  env GLOBAL_ROUTE_REPAIR=$(GLOBAL_ROUTE_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 # DETAILED ROUTE AND FINISH
@@ -91,7 +91,7 @@ route: global_route
 # again (flow/eco.tcl).
 eco: route
 	@$(STAGE) $(OUT)/eco.stamp $(OUT)/logs/eco.log \
-	  $(OUT)/route.odb flow/eco.tcl flow/corners.tcl $(SESSION) -- env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl
+	  $(OUT)/route.odb flow/eco.tcl flow/routing_layers.tcl flow/corners.tcl $(SESSION) -- env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl
 
 finish: eco
 	@$(STAGE) $(OUT)/finish.stamp $(OUT)/logs/finish.log \

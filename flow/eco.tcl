@@ -19,21 +19,8 @@ foreach {name value} {eco_repairs {hold setup} eco_slew_margin 10 eco_hold_margi
 }
 
 set reports $out_dir/reports
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M6 0.20
-if {[llength $block_views]} {
-  # As in the global route (flow/global_route.tcl): the layer above the top
-  # signal layer is given no capacity, so that the router keeps the top
-  # layer over the blocks.
-  set tech [ord::get_db_tech]
-  set top_layer [$tech findLayer [lindex $signal_layers 1]]
-  set power_layer [$tech findRoutingLayer [expr {[$top_layer getRoutingLevel] + 1}]]
-  set_routing_layers -signal [lindex $signal_layers 0]-[$power_layer getName] \
-    -clock [lindex $clock_layers 0]-[$power_layer getName]
-  set_global_routing_layer_adjustment [$power_layer getName] 1.0
-}
+source flow/routing_layers.tcl
+set_global_routing_layers
 
 proc extract_layout {name} {
   global out_dir kit_dir slow_corner fast_corner

@@ -45,7 +45,7 @@ failed is listed with its figure and cause in `signoff/pending`:
 **After the release.** A post-route ECO stage (`make LEVEL=... eco`)
 repairs slew, capacitance, hold and setup on the extracted layout. On the
 engine it fixed both slew pins, and a sign-off run of the repaired engine
-(`build/signoff/gf_engine_eco`, commit of the stage) passed every item;
+(`build/signoff/gf_engine_eco`, commit 2ca51b8) passed every item;
 the engine's pending row was then removed (run record post-route-eco). On
 the top, the credit arbiter's registers now stand in the west column beside
 the descriptor queues and the context table's tag registers at the hub's
