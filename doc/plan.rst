@@ -635,8 +635,25 @@ top's own cells (about 6,150 um2 after the clock tree) do not fit the hub,
 and what spills over into the channels beside it adds to the wires
 that converge there, so the top is placed at a target density of 0.72 with
 routability-driven placement, which spreads cells out of crowded channels.
-The flow's global route then ends with 273 tracks of overflow, beside the
-hub's west edge.
+The flow's global route then ended with 273 tracks of overflow in trial
+and 817 in the release build of commit 7177e54, beside the hub's west edge.
+
+Register clusters of the top. The credit arbiter decides from the heads of
+the descriptor queues in the west column, and its registers (grants,
+engine pointer, spacing count and its copies of the context table's busy
+flags and tags) stand in a box of the west column beside the queues, from
+x = 1 to 12 um and y = 22 to 45 um. The context table's tag registers,
+which those copies read, stand in a box at the hub's west edge (x = 150 to
+162 um, y = 30 to 45 um), beside the ingress unit that compares beat tags
+with them. Both are fixed before global placement. The queue head to grant
+path then stays in the west column, and only register-to-register paths
+cross the west engines (run record top-timing-closure).
+
+Post-route ECO. Both levels are repaired once more on the extracted layout
+after detailed routing: slew and capacitance with a 10% margin, hold with a
+10 ps margin, and setup. Cells that were placed keep their places, the
+touched nets are routed again globally, and the layout is routed again in
+detail from the guides (run record post-route-eco).
 
 Over a hardened block whose abstract blocks the layers up to the one below
 the top's top layer, the global router also gives that top layer no tracks,

@@ -309,6 +309,17 @@ counts the router's markers at the end of detailed routing.
      - 6,171
      - top-timing-closure
 
+   * - top routed from T10, post-route ECO (repair without estimates for new nets)
+     - pequin_ece
+     - finish
+     - -658.7
+     - -203,936
+     - -9.2
+     - 191 tracks
+     - 0
+     - 6,279
+     - post-route-eco
+
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults.
 

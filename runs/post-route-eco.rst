@@ -79,3 +79,45 @@ passed every item, among them slew (all 14 electrical items), routing, DRC,
 LVS and slack (setup +8.4 ps at SS, hold +10.5 ps at FF), and failed only
 because the pending list still held a row for the slew item; the row was
 then removed.
+
+Result on the top
+-----------------
+
+``make LEVEL=pequin_ece finish`` on commit 676f191 with trial T10's
+placement (eight threads; detailed route 2,766 s, ECO stage 2,281 s, of
+which most in the second detailed route). Figures of the stage's own
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (extracted layout)
+     - before the ECO
+     - after the ECO
+   * - cells changed
+     -
+     - 1,580 (855 hold buffers, 569 slew buffers, resized cells), on 2,757 nets
+   * - setup WNS / TNS at SS (ps)
+     - -248.4 / -10,605
+     - -658.7 / -203,936
+   * - hold WNS at FF (ps)
+     - -50.4
+     - -9.2
+   * - pins over the slew limit
+     - 972
+     - 769
+   * - router markers
+     - 6
+     - 0
+
+Hold was nearly closed, but setup got much worse. The repair ran on the
+extracted parasitics of the routed nets, and the nets it created or split
+had none: OpenROAD warned ``EST-0027 no estimated parasitics. Using wire
+load models`` and sized the new buffers as if their wires had no load.
+The worst path after the ECO (-658.7 ps, core reset into
+``credit_context[2]``) runs through two such buffers, BUFx2 cells that
+drive 53 fF through 257 ps slews, and the routed wires after them add
+288 ps and 323 ps. The stage needs estimates for the nets that it touches
+(a global route of the repaired netlist and its estimate) before it
+repairs; until then the top's layout after the ECO is worse in setup than
+before it.
