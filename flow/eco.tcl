@@ -115,6 +115,10 @@ puts "ECO: [llength $changed] cells new, resized or moved, on [dict size $touche
 tee -file $reports/eco_global_route.txt [list global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt -verbose]
 
+# Detailed routing stops at the top signal layer of the settings, as in the
+# route stage; the global router's range above reached M8 at the top, and
+# 322 nets were routed there (run record post-route-eco).
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed]} {

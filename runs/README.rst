@@ -309,6 +309,17 @@ counts the router's markers at the end of detailed routing.
      - 6,171
      - top-timing-closure
 
+   * - top routed from T10, before the ECO (the ECO stage's first extraction)
+     - pequin_ece
+     - route
+     - -248.4
+     - -10,605
+     - -50.4
+     - 191 tracks
+     - 6
+     - 6,171
+     - post-route-eco
+
    * - top routed from T10, post-route ECO (repair without estimates for new nets)
      - pequin_ece
      - finish
@@ -317,6 +328,17 @@ counts the router's markers at the end of detailed routing.
      - -9.2
      - 191 tracks
      - 0
+     - 6,279
+     - post-route-eco
+
+   * - ECO stage and register clusters; release build of 0b356f2 (ECO's detailed route up to M8)
+     - pequin_ece
+     - finish, sign-off run (SIGNOFF FAIL; engine SIGNOFF PASS)
+     - -658.7
+     - -203,700
+     - -9.2
+     - 191 tracks
+     - 0 (322 nets on M8)
      - 6,279
      - post-route-eco
 

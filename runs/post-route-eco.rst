@@ -121,3 +121,22 @@ drive 53 fF through 257 ps slews, and the routed wires after them add
 (a global route of the repaired netlist and its estimate) before it
 repairs; until then the top's layout after the ECO is worse in setup than
 before it.
+
+The second release build (commit 0b356f2) reproduced these figures at the
+top, and its sign-off run found 322 nets on M8: the stage had set the
+global router's layer range (M2 to M8 at the top, with M8 given no
+capacity) and left it in place for the detailed route, which then used
+M8. The stage now sets the level's signal layers again before the
+detailed route; that change has not been run. The same build's engine
+went through the stage and gave SIGNOFF PASS.
+
+Trial: placement estimates before the repair
+--------------------------------------------
+
+A copy of the stage that called ``estimate_parasitics -placement`` before
+its repairs (so that every net, old or new, had an estimate; four threads,
+same routed database, same M8 fault) found only 79 slew and 49 hold misses
+on those estimates against 972 and 492 on the extraction, changed 198
+cells, and after its detailed route read setup -242.5 ps (TNS -9,257 ps),
+hold -49.9 ps at FF and 850 slew pins. It did no harm and little good;
+neither reading alone serves the repair. This trial is not in the flow.

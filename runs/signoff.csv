@@ -3,32 +3,32 @@ gf_engine,bench_beat_latency_cycles,9
 gf_engine,bench_ingress_bytes_per_cycle,32
 gf_engine,bench_interleaved_bytes_per_cycle,26.37
 gf_engine,bench_lockstep_bytes_per_cycle,27.12
-gf_engine,cell_area_um2,1259.65
+gf_engine,cell_area_um2,1260.06
 gf_engine,core_area_um2,3569.42
 gf_engine,die_area_um2,3767.59
 gf_engine,excepted_endpoints,0
 gf_engine,exceptions,2
-gf_engine,hold_slack_ns,0.010602
+gf_engine,hold_slack_ns,0.010457
 gf_engine,period_ns,0.943
-gf_engine,power_mw,33.4046
-gf_engine,setup_slack_ns,0.007921
+gf_engine,power_mw,33.4068
+gf_engine,setup_slack_ns,0.008446
 gf_engine,synth_cells,7948
 gf_engine,timed_endpoints,4298
-gf_engine,wire_length_um,55334.7
+gf_engine,wire_length_um,55341.2
 pequin_ece,bench_beat_latency_cycles,9
 pequin_ece,bench_ingress_bytes_per_cycle,32
 pequin_ece,bench_interleaved_bytes_per_cycle,26.37
 pequin_ece,bench_lockstep_bytes_per_cycle,27.12
-pequin_ece,cell_area_um2,6177.66
+pequin_ece,cell_area_um2,6278.95
 pequin_ece,core_area_um2,31026.7
 pequin_ece,die_area_um2,31505.4
 pequin_ece,excepted_endpoints,16096
 pequin_ece,exceptions,10
-pequin_ece,hold_slack_ns,-0.085456
+pequin_ece,hold_slack_ns,-0.009247
 pequin_ece,max_delays_ns,37.829
 pequin_ece,period_ns,0.943
-pequin_ece,power_mw,174.2
-pequin_ece,setup_slack_ns,-0.218549
+pequin_ece,power_mw,174.286
+pequin_ece,setup_slack_ns,-0.658717
 pequin_ece,synth_cells,29906
 pequin_ece,timed_endpoints,33726
-pequin_ece,wire_length_um,393041
+pequin_ece,wire_length_um,445257

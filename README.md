@@ -15,45 +15,51 @@ SRAM macros.
 
 The routed engine (`gf_engine`, 62.9 by 59.9 um) with its four
 partial-parity banks, and below it the routed top level (355.8 by 88.6 um)
-with its four engines, both from the release build of commit 7177e54
-(`build/LEVEL/final.png`). The top is routed but not clean.
+with its four engines, both from the release build of commit 0b356f2
+(`build/LEVEL/final.png`). The top is routed but not clean: the purple
+wires over engine 1 are on M8, above its signal layers (see Open).
 
 ![Routed top level](doc/images/pequin_ece_final.png)
 
 ## Status
 
-**Release build.** `make signoff` ran on a clean clone of commit 7177e54,
-with an empty build folder, and took both levels from their RTL to GDS and
-hand-off views, ran `signoff run` at each level in both modes (func and
-shift) at every corner, and then the own checks and their bad inputs, in
-1 h 25 min. Its figures are in `runs/signoff.csv`, and every item that it
-failed is listed with its figure and cause in `signoff/pending`:
+`make signoff` was run twice from a clean clone with an empty build
+folder. Each run takes both levels from their RTL to GDS and hand-off
+views, runs `signoff run` at each level in both modes (func and shift) at
+every corner, then the own checks and their bad inputs. The figures below
+and in `runs/signoff.csv` are from the second run, and `signoff/pending`
+lists every item that it failed, with its figure and cause.
 
-- `gf_engine`: **SIGNOFF FAIL**, on one item only: two pins over the
-  120 ps slew limit at SS by under 2 ps. Everything else passed, routing,
-  DRC, LVS, IR drop and timing at every mode and corner among it.
-- `pequin_ece`: **SIGNOFF FAIL**: slack, electrical, clocks, routing, LVS,
-  DRC and IR drop fail on the routed top, the engine scan inputs fail the
-  rtl and equiv comparisons (a `tool:` row each), and the interleaved
-  throughput goal is missed. Placement, grid, size, structure, design,
-  parasitics, corners, crossings, bench, coverage, macros, exceptions,
-  constraints, SDC, power, gate simulation and mutants pass.
-- Own checks: SLVT share, hold-buffer area, reset simulation and the scan
-  shift simulations at both levels pass; flat timing, utilization and the
-  summed IR drop fail; every check refused its bad input.
+- **Commit 7177e54** (1 h 25 min): `gf_engine` SIGNOFF FAIL on one item,
+  two pins over the 120 ps slew limit at SS (121.2 and 120.5 ps);
+  `pequin_ece` SIGNOFF FAIL with -218.5 ps setup, -85.5 ps hold, 851 slew
+  pins, 18 router markers and a VDD to VSS short over engine 1 (run record
+  top-timing-closure).
+- **Commit 0b356f2**, with the post-route ECO stage and the top's register
+  clusters (3 h 26 min from start to end; it was stopped once by mistake during the
+  top's ECO stage and resumed on the same build folder, every earlier
+  stage kept by its content stamp): **`gf_engine` SIGNOFF PASS**, every
+  item at every mode and corner. `pequin_ece` SIGNOFF FAIL: LVS, grid,
+  placement, structure, design, parasitics, corners, crossings, bench,
+  coverage, macros, exceptions, constraints, SDC, power, gate simulation,
+  mutants and levels pass (the lvs group failed only because its pending
+  row from the first run had become stale; the row is removed); slack,
+  electrical, clocks, routing, DRC and IR drop fail, the engine scan inputs
+  fail the rtl and equiv comparisons (a `tool:` row each), and the
+  interleaved throughput goal is missed.
+- Own checks of the second run: SLVT share, hold-buffer area, reset
+  simulation and the scan shift simulations at both levels pass; flat
+  timing, utilization and the summed IR drop fail; every check refused its
+  bad input.
 
-**After the release.** A post-route ECO stage (`make LEVEL=... eco`)
-repairs slew, capacitance, hold and setup on the extracted layout. On the
-engine it fixed both slew pins, and a sign-off run of the repaired engine
-(`build/signoff/gf_engine_eco`, commit 2ca51b8) passed every item;
-the engine's pending row was then removed (run record post-route-eco). On
-the top, the credit arbiter's registers now stand in the west column beside
-the descriptor queues and the context table's tag registers at the hub's
-west edge (`register_clusters`): on the global route's estimate the
-failing endpoints fell from -71,162 ps of TNS to -28,568 ps and the
-overflow from 817 to 191 tracks (trial T10, run record top-timing-closure).
-Neither change has been through a full `make signoff` yet, so the
-pending rows of the top still hold the release's figures.
+The ECO stage closed the engine and the top's hold (-50.4 ps before it,
+-9.2 ps after), but made the top's setup worse, from -248.4 to -658.7 ps:
+it sized new buffers on nets that had no parasitics (OpenROAD's EST-0027,
+wire load models), and its detailed route went up to M8 (run record
+post-route-eco). The layer range has since been set back to M2 to M7
+before the ECO's detailed route; that change has not been run. The
+register clusters took the queue to arbiter paths out of the failing set
+at global route (run record top-timing-closure, trial T10).
 
 **RTL freeze.** The RTL is frozen as it stands since commit 1be7eee, with
 NUM_ENGINES = 4. The outlines are fixed:
@@ -70,7 +76,8 @@ changes need a reason from a report, a review or a failing test. The
 interface specification and the design plan, each in its section "RTL
 freeze", say the same.
 
-Figures of the release build are from its sign-off runs (commit 7177e54).
+Figures are from the second release build (commit 0b356f2) unless a row
+names the first.
 Bench figures are from the sign-off bench at both levels. Top figures rest
 on the memories' typical-only views and on the engine's timing model, so
 they are estimates.
@@ -83,61 +90,58 @@ they are estimates.
 | lockstep start | printed only | 27.12 | bench `+test=lockstep` |
 | coverage, lines and branches | at least 90% | engine 100% and 100%; top 100% and 100% with one exclusion | `signoff run --only coverage` |
 | bench mutants | 26 of 30, 14 of 20 | engine 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants` |
-| engine setup and hold, every mode and corner | at least 0 | +7.9 ps setup (func, SS), +10.6 ps hold (func, FF); with the ECO +8.4 and +10.5 | release; `gf_engine_eco` |
-| engine max transition 120 ps | every pin | 2 pins over (121.2 ps); with the ECO none | release; `gf_engine_eco` |
-| engine IR drop | at most 1.0% (its share of 3%) | passes | release |
-| engine DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | release |
-| engine power, top workload | printed only | 33.4 mW | release |
-| top setup, every mode and corner | at least 0 | -218.5 ps (func, SS), 1,171 of 16,490 endpoints; -52.8 ps at 5 outputs | release |
-| top hold | at least 0 | -85.5 ps (func, FF), 404 endpoints | release |
-| top max transition 120 ps | every pin | 851 pins over at SS, worst 844 ps; 1 over its capacitance | release |
-| top port skew | at most 47.2 ps | 131.6 ps (func, SS) | release |
-| top routing | clean | 18 markers on three nets at engine 1's M6 obstruction | release |
-| top global route | no overflow | 817 tracks after 20 iterations; 191 in trial T10 | release; T10 |
-| top LVS | clean | one short, VDD to VSS through one net | release |
-| top DRC | clean | M6 and M7 widths over 640 nm (169 and 31), four M6 spacings | release |
-| top IR drop | at most 2.0% (its share of 3%) | 19.6% VDD, 3.5% VSS, on a layout with a VDD to VSS short | release |
-| summed IR drop, top and engine | at most 3% per rail | 20.1% VDD, 4.1% VSS | `make check_ir_sum`, release |
-| flat timing, both levels with SPEF | at least 0 | setup -218.5 ps (func, SS), hold -82.3 ps (FF) | `make check_flat_timing`, release |
-| SLVT share of cells | at most 32% | 0.40% of 79,209 cells (top 0.42%, engine 0.37%) | `make check_slvt`, release |
-| hold buffers | at most 10% of cell area | 2.00% of the block (top 2.29%, engine 1.64%) | `make check_hold_buffers`, release |
-| starting utilization | 52% | 46.43% (top's core), open; 60.52% (engine alone) | `make check_utilization`, release |
-| reset simulation | no control output unknown | all 8 known over 246 cycles | `make check_reset_sim`, release |
-| scan shift | every chain flushed | 24 chains of the routed top and 2 of the engine pass | `make check_scan_shift_*`, release |
-| cells at synthesis | about 50,000 | 61,698 with E = 4 (29,906 top, 7,948 an engine) | release |
+| engine setup and hold, every mode and corner | at least 0 | +8.4 ps setup (func, SS), +10.5 ps hold (func, FF) | engine sign-off |
+| engine max transition 120 ps | every pin | met (2 pins over at 7177e54, before the ECO stage) | engine sign-off |
+| engine IR drop | at most 1.0% (its share of 3%) | passes | engine sign-off |
+| engine DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | engine sign-off |
+| engine power, top workload | printed only | 33.4 mW | engine sign-off |
+| top setup, every mode and corner | at least 0 | -658.7 ps (func, SS), 2,906 of 16,490 endpoints; -135.1 ps at 4 outputs (-218.5 ps at 7177e54) | top sign-off |
+| top hold | at least 0 | -9.2 ps (func, FF), 7 endpoints (-85.5 ps at 7177e54) | top sign-off |
+| top max transition 120 ps | every pin | 768 pins over at SS, worst 1.343 ns; 1 over its capacitance | top sign-off |
+| top port skew | at most 47.2 ps | 122.4 ps (func, SS) | top sign-off |
+| top routing | clean | no router marker; 322 nets on M8, above the signal layers | top sign-off |
+| top global route | no overflow | 191 tracks after 20 iterations (817 at 7177e54) | `make LEVEL=pequin_ece global_route` |
+| top LVS | clean | passes (one short at 7177e54) | top sign-off |
+| top DRC | clean | M6 and M7 widths over 640 nm (169 and 38), four M6 and seven M8 spacings | top sign-off |
+| top IR drop | at most 2.0% (its share of 3%) | 16.0% VDD, 3.5% VSS | top sign-off |
+| summed IR drop, top and engine | at most 3% per rail | 16.5% VDD, 4.1% VSS | `make check_ir_sum` |
+| flat timing, both levels with SPEF | at least 0 | setup -658.7 ps (func, SS), hold -9.2 ps (FF) | `make check_flat_timing` |
+| SLVT share of cells | at most 32% | 0.74% of 80,366 cells (top 1.10%, engine 0.37%) | `make check_slvt` |
+| hold buffers | at most 10% of cell area | 2.16% of the block (top 2.58%, engine 1.64%) | `make check_hold_buffers` |
+| starting utilization | 52% | 46.43% (top's core), open; 60.52% (engine alone) | `make check_utilization` |
+| reset simulation | no control output unknown | all 8 known over 246 cycles | `make check_reset_sim` |
+| scan shift | every chain flushed | 24 chains of the routed top and 2 of the engine pass | `make check_scan_shift_*` |
+| cells at synthesis | about 50,000 | 61,698 with E = 4 (29,906 top, 7,948 an engine) | synthesis |
 
 Closed: the first full pass of both levels from RTL to GDS and hand-off
 views, through a full `signoff run` at each level, from a clean `make
-signoff` (release build of 7177e54), with every miss listed in
-`signoff/pending`; RTL freeze with the fixed outlines; scan chains stitched
-by location at both levels with a scan shift simulation that passes on
-both routed levels; the own checks and their bad inputs; coverage in CI;
-hand-off views of both levels (`make LEVEL=... handoff`); a post-route ECO
-stage that brought the engine through every sign-off item.
+signoff` (commits 7177e54 and 0b356f2), with every miss listed in
+`signoff/pending`; the engine signed off (SIGNOFF PASS at 0b356f2); RTL
+freeze with the fixed outlines; scan chains stitched by location at both
+levels with a scan shift simulation that passes on both routed levels; the
+own checks and their bad inputs; coverage in CI; hand-off views of both
+levels (`make LEVEL=... handoff`); a post-route ECO stage.
 
 Open:
 
-- Top timing: -218.5 ps setup and -85.5 ps hold in the release build. The
-  worst paths ran from the descriptor queues in the west column to the
-  credit arbiter, which the placer had spread to the hub; that is fixed at
-  global route (T10), where the core reset's fanout into the west column
-  now binds (-298.2 ps at one endpoint, -55 ps elsewhere). The west half
-  of the clock tree is clocked about 130 ps after the hub, which breaks the
-  port skew limit (run record top-timing-closure).
-- Top layout: 817 tracks of global-route overflow at the hub's west edge,
-  18 router markers and one VDD to VSS short on a net over engine 1, and
-  DRC width faults where parallel M6 and M7 wires merge beside engine 1;
-  the IR drop figures are read on that shorted layout.
-- Top slew: 851 pins over the limit; the top was repaired up to its clock
-  tree only. The ECO stage repairs it on the routed layout, not yet run to
-  sign-off at the top.
+- Top setup: -658.7 ps at SS. Before the ECO stage the routed top read
+  -248.4 ps; the ECO's repair sized new buffers without wire estimates and
+  made it worse (run record post-route-eco). With the register clusters the
+  queue to arbiter paths no longer fail; the core reset's fanout into the
+  west column binds now (run record top-timing-closure).
+- Top clock: the west half of the tree is clocked later than the hub,
+  which breaks the port skew limit (122.4 ps against 47.2 ps).
+- Top slew: 768 pins over the limit after the ECO (972 before it).
+- Top routing and DRC: 322 nets on M8 from the ECO's detailed route (its
+  layer range is fixed in the script and not yet run), M6 and M7 width
+  faults where parallel wires merge; 191 tracks of global-route overflow.
+- Top IR drop: 16.0% on VDD against 2%; its cause is not traced.
 - The engine scan inputs in the rtl and equiv comparisons, two `tool:`
   rows: the configuration can declare rewired ports but not a block's
   pins; the scan shift simulation stands in.
 - The starting utilization (46.4% against 52%); the interleaved-order
   throughput (26.37 against 32.0); the cell count above the planned 50,000
   (design plan, section "Sizing").
-- A full `make signoff` with the ECO stage and the register clusters.
 
 Known weaknesses:
 
