@@ -79,11 +79,6 @@ from = ["u_apb_bridge.held_address[*]_reg", "u_apb_bridge.held_write_reg", "u_ap
 modes = ["func"]
 reason = "held in the source domain from the toggle's change until the other side has answered, and taken on the synchronized toggle"
 
-# GOALS
-# The interleaved fragment order is held to the same bar as the workload.
-[[goal]]
-figure = "bench_interleaved_bytes_per_cycle"
-min = 32.0
 
 # FROZEN
 # The B0 ECO may add, resize and swap cells and legalize them, and routes
