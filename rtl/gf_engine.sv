@@ -108,8 +108,35 @@ module gf_engine (
   logic        input_touched;
   logic        input_read;
 
+  // LAST-WRITE REGISTERS
+  // Each lane keeps the four words that its last word wrote, one for each
+  // bank, tagged with that word's slot and beat. A lane's words are the only
+  // writers of their four addresses, so while the tag matches, the registers
+  // hold what the banks hold there. A touched word whose lane tag matches
+  // takes its partial parity from them and reads no bank, which leaves the
+  // read port to the drain when fragments arrive offset by offset. The tag
+  // is set when a word leaves the input register and the words when it
+  // leaves the product register, so a word that follows its lane's last one
+  // directly still finds that word's result.
+  logic [3:0]  lane_tag_valid;
+  logic [4:0]  lane_tag [4];
+  logic        input_hit;
+
   assign input_touched = touched[{input_context, input_beat}];
-  assign input_read = input_valid & input_touched;
+  assign input_hit = lane_tag_valid[input_lane] & (lane_tag[input_lane] == {input_context, input_beat});
+  assign input_read = input_valid & input_touched & !input_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_tag_valid <= 4'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_tag[lane] <= 5'd0;
+      end
+    end else if (input_valid) begin
+      lane_tag_valid[input_lane] <= 1'b1;
+      lane_tag[input_lane] <= {input_context, input_beat};
+    end
+  end
 
   // MULTIPLY
 
@@ -134,6 +161,8 @@ module gf_engine (
   logic        product_clk;
   logic        product_valid;
   logic        product_first;
+  logic        product_read;
+  logic [1:0]  product_lane;
   logic        product_context;
   logic [3:0]  product_beat;
   logic [1:0]  product_row [4];
@@ -157,6 +186,8 @@ module gf_engine (
   always_ff @(posedge product_clk) begin
     if (reset) begin
       product_first <= 1'b0;
+      product_read <= 1'b0;
+      product_lane <= 2'd0;
       product_context <= 1'b0;
       product_beat <= 4'd0;
       for (int bank = 0; bank < 4; bank++) begin
@@ -165,6 +196,8 @@ module gf_engine (
       end
     end else begin
       product_first <= !input_touched;
+      product_read <= input_touched & !input_hit;
+      product_lane <= input_lane;
       product_context <= input_context;
       product_beat <= input_beat;
       for (int bank = 0; bank < 4; bank++) begin
@@ -222,7 +255,7 @@ module gf_engine (
   // beat of its own stripe is still in the pipeline.
   assign head_address = queue_entry[read_pointer];
   assign head_context = head_address[6];
-  assign head_blocked = (input_valid & (input_touched | ({input_context, input_beat} == {head_context, head_address[3:0]})))
+  assign head_blocked = (input_read | (input_valid & ({input_context, input_beat} == {head_context, head_address[3:0]})))
                       | (product_valid & ({product_context, product_beat} == {head_context, head_address[3:0]}));
   assign serve = (queue_count != 4'd0) & !head_blocked;
 
@@ -301,13 +334,36 @@ module gf_engine (
 
   assign bank_read_enable = input_read | serve;
 
+  // The last-write registers of each lane, written as the banks are. Their
+  // own sum with the product is formed before the bank's read data arrives.
+  logic [63:0] lane_word [4][4];
+  logic [63:0] product_held [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    logic lane_clk;
+
+    clock_gate lane_gate (
+      .clk         (clk),
+      .enable      (product_valid & (product_lane == 2'(lane))),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        lane_word[lane][bank] <= bank_write_data[bank];
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     assign bank_read_address[bank] = input_read ? {input_context, input_row[bank], input_beat} : head_address;
     assign bank_write_address[bank] = {product_context, product_row[bank], product_beat};
+    assign product_held[bank] = product_first ? product_data[bank] : lane_word[product_lane][bank] ^ product_data[bank];
 
     // Keep this to the XOR and the select, because the macro's clock-to-output
     // already takes a large share of the cycle on this loop.
-    assign bank_write_data[bank] = product_first ? product_data[bank] : bank_read_data[bank] ^ product_data[bank];
+    assign bank_write_data[bank] = product_read ? bank_read_data[bank] ^ product_data[bank] : product_held[bank];
 
     bank_ram ram (
       .clk           (clk),
