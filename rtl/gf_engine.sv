@@ -336,7 +336,7 @@ module gf_engine (
 
   // The last-write registers of each lane, written as the banks are. Their
   // own sum with the product is formed before the bank's read data arrives.
-  logic [63:0] lane_word [4][4];
+  logic [3:0][3:0][63:0] lane_word;      // lane, bank
   logic [63:0] product_held [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
