@@ -108,33 +108,29 @@ module gf_engine (
   logic        input_touched;
   logic        input_read;
 
-  // LAST-WRITE REGISTERS
-  // Each lane keeps the four words that its last word wrote, one for each
-  // bank, tagged with that word's slot and beat. A lane's words are the only
-  // writers of their four addresses, so while the tag matches, the registers
-  // hold what the banks hold there. A touched word whose lane tag matches
-  // takes its partial parity from them and reads no bank, which leaves the
-  // read port to the drain when fragments arrive offset by offset. The tag
-  // is set when a word leaves the input register and the words when it
-  // leaves the product register, so a word that follows its lane's last one
-  // directly still finds that word's result.
-  logic [3:0]  lane_tag_valid;
-  logic [4:0]  lane_tag [4];
+  // HELD LANES
+  // Lanes 0 and 2 keep the four words that their last word wrote, tagged
+  // with its slot and beat. Only a lane's own words write those addresses,
+  // so on a tag match the registers equal the banks and the word reads no
+  // bank. With fragments sent offset by offset every other word then leaves
+  // the read port free for the drain. The tag is set as the word leaves the
+  // input register and the data as it leaves the product register.
+  logic [1:0]  held_valid;
+  logic [4:0]  held_tag [2];
   logic        input_hit;
 
   assign input_touched = touched[{input_context, input_beat}];
-  assign input_hit = lane_tag_valid[input_lane] & (lane_tag[input_lane] == {input_context, input_beat});
+  assign input_hit = !input_lane[0] & held_valid[input_lane[1]] & (held_tag[input_lane[1]] == {input_context, input_beat});
   assign input_read = input_valid & input_touched & !input_hit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_tag_valid <= 4'd0;
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_tag[lane] <= 5'd0;
-      end
-    end else if (input_valid) begin
-      lane_tag_valid[input_lane] <= 1'b1;
-      lane_tag[input_lane] <= {input_context, input_beat};
+      held_valid <= 2'd0;
+      held_tag[0] <= 5'd0;
+      held_tag[1] <= 5'd0;
+    end else if (input_valid && !input_lane[0]) begin
+      held_valid[input_lane[1]] <= 1'b1;
+      held_tag[input_lane[1]] <= {input_context, input_beat};
     end
   end
 
@@ -160,8 +156,8 @@ module gf_engine (
 
   logic        product_clk;
   logic        product_valid;
-  logic        product_first;
   logic        product_read;
+  logic        product_hit;
   logic [1:0]  product_lane;
   logic        product_context;
   logic [3:0]  product_beat;
@@ -185,8 +181,8 @@ module gf_engine (
 
   always_ff @(posedge product_clk) begin
     if (reset) begin
-      product_first <= 1'b0;
       product_read <= 1'b0;
+      product_hit <= 1'b0;
       product_lane <= 2'd0;
       product_context <= 1'b0;
       product_beat <= 4'd0;
@@ -195,8 +191,8 @@ module gf_engine (
         product_data[bank] <= '0;
       end
     end else begin
-      product_first <= !input_touched;
       product_read <= input_touched & !input_hit;
+      product_hit <= input_touched & input_hit;
       product_lane <= input_lane;
       product_context <= input_context;
       product_beat <= input_beat;
@@ -334,24 +330,23 @@ module gf_engine (
 
   assign bank_read_enable = input_read | serve;
 
-  // The last-write registers of each lane, written as the banks are. Their
-  // own sum with the product is formed before the bank's read data arrives.
-  logic [3:0][3:0][63:0] lane_word;      // lane, bank
+  // HELD WORDS
+  logic [1:0][3:0][63:0] held_word;     // held lane, bank
   logic [63:0] product_held [4];
 
-  for (genvar lane = 0; lane < 4; lane++) begin : lanes
-    logic lane_clk;
+  for (genvar held = 0; held < 2; held++) begin : held_lanes
+    logic held_clk;
 
-    clock_gate lane_gate (
+    clock_gate held_gate (
       .clk         (clk),
-      .enable      (product_valid & (product_lane == 2'(lane))),
+      .enable      (product_valid & (product_lane == 2'(2 * held))),
       .test_enable (scan_en),
-      .gated_clk   (lane_clk)
+      .gated_clk   (held_clk)
     );
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge held_clk) begin
       for (int bank = 0; bank < 4; bank++) begin
-        lane_word[lane][bank] <= bank_write_data[bank];
+        held_word[held][bank] <= bank_write_data[bank];
       end
     end
   end
@@ -359,11 +354,11 @@ module gf_engine (
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     assign bank_read_address[bank] = input_read ? {input_context, input_row[bank], input_beat} : head_address;
     assign bank_write_address[bank] = {product_context, product_row[bank], product_beat};
-    assign product_held[bank] = product_first ? product_data[bank] : lane_word[product_lane][bank] ^ product_data[bank];
+    assign product_held[bank] = product_hit ? held_word[product_lane[1]][bank] : '0;
 
-    // Keep this to the XOR and the select, because the macro's clock-to-output
-    // already takes a large share of the cycle on this loop.
-    assign bank_write_data[bank] = product_read ? bank_read_data[bank] ^ product_data[bank] : product_held[bank];
+    // Keep the read data to one select and the XOR, because the macro's
+    // clock-to-output already takes a large share of the cycle on this loop.
+    assign bank_write_data[bank] = (product_read ? bank_read_data[bank] : product_held[bank]) ^ product_data[bank];
 
     bank_ram ram (
       .clk           (clk),
