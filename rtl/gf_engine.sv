@@ -91,15 +91,17 @@ module gf_engine (
       input_context <= 1'b0;
       input_beat <= 4'd0;
       input_lane <= 2'd0;
-      input_data <= '0;
-      input_coef <= '0;
     end else begin
       input_context <= word_context;
       input_beat <= word_beat;
       input_lane <= word_lane;
-      input_data <= word_data;
-      input_coef <= word_coef;
     end
+  end
+
+  // Data only, qualified by input_valid
+  always_ff @(posedge input_clk) begin
+    input_data <= word_data;
+    input_coef <= word_coef;
   end
 
   // TOUCHED BITS
@@ -136,19 +138,17 @@ module gf_engine (
 
   // MULTIPLY
 
-  // Row p of lane j goes to bank (j + p) mod 4. The products are turned into
-  // bank order after the multiply, where the lane select is off the long path.
-  logic [63:0] row_product [4];
+  // Row p of lane j goes to bank (j + p) mod 4. The coefficients are turned
+  // into bank order ahead of the multiply, which selects 32 bits, not 256.
   logic [1:0]  input_row [4];
+  logic [7:0]  bank_coef [4];
   logic [63:0] input_product [4];
 
   always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      row_product[row] = scale_word(input_data, input_coef[8 * row +: 8]);
-    end
     for (int bank = 0; bank < 4; bank++) begin
       input_row[bank] = 2'(bank) - input_lane;
-      input_product[bank] = row_product[input_row[bank]];
+      bank_coef[bank] = input_coef[8 * input_row[bank] +: 8];
+      input_product[bank] = scale_word(input_data, bank_coef[bank]);
     end
   end
 
@@ -161,7 +161,6 @@ module gf_engine (
   logic [1:0]  product_lane;
   logic        product_context;
   logic [3:0]  product_beat;
-  logic [1:0]  product_row [4];
   logic [63:0] product_data [4];
 
   clock_gate product_gate (
@@ -186,20 +185,19 @@ module gf_engine (
       product_lane <= 2'd0;
       product_context <= 1'b0;
       product_beat <= 4'd0;
-      for (int bank = 0; bank < 4; bank++) begin
-        product_row[bank] <= 2'd0;
-        product_data[bank] <= '0;
-      end
     end else begin
       product_read <= input_touched & !input_hit;
       product_hit <= input_touched & input_hit;
       product_lane <= input_lane;
       product_context <= input_context;
       product_beat <= input_beat;
-      for (int bank = 0; bank < 4; bank++) begin
-        product_row[bank] <= input_row[bank];
-        product_data[bank] <= input_product[bank];
-      end
+    end
+  end
+
+  // Data only, qualified by product_valid
+  always_ff @(posedge product_clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      product_data[bank] <= input_product[bank];
     end
   end
 
@@ -353,7 +351,7 @@ module gf_engine (
 
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     assign bank_read_address[bank] = input_read ? {input_context, input_row[bank], input_beat} : head_address;
-    assign bank_write_address[bank] = {product_context, product_row[bank], product_beat};
+    assign bank_write_address[bank] = {product_context, 2'(bank) - product_lane, product_beat};
     assign product_held[bank] = product_hit ? held_word[product_lane[1]][bank] : '0;
 
     // Keep the read data to one select and the XOR, because the macro's
