@@ -156,9 +156,21 @@ In the engine, the four products of word ``w = 4b + j`` go to rows ``p = 0 to
 3``, and row ``p`` is kept in bank ``(j + p) mod 4`` at address ``{slot, p, b}``.
 Every word cycle thus reads each bank once and writes each bank once. A word
 address comes back only with the same lane and beat of another fragment, four
-or more cycles later, while its read-modify-write takes two cycles, so no
-forwarding is needed. The bench asserts that no bank reads an address whose
-write is pending.
+or more cycles later, while its read-modify-write takes two cycles. The bench
+asserts that no bank reads an address whose write is pending.
+
+Held lanes. Lanes 0 and 2 each keep the four words that their last word
+wrote, one for each bank (512 bits), with that word's slot and beat as a
+tag. Only a lane's own words write those four addresses, so while the tag
+matches, the held words equal what the banks hold there. A touched word of
+lane 0 or 2 whose tag matches takes its partial parity from the held words
+and reads no bank. The tag is set as the word leaves the input register and
+the held words as it leaves the product register, so a word that follows
+its lane's last one at any distance finds that word's result. In the
+accumulate stage the bank's read data passes one select (read data or held
+word, or zero on a first touch) and the XOR with the product, as before.
+The banks are written on every word, so a drain and a word of another order
+see the same data as without the held lanes.
 
 Touched bits. Each engine keeps one bit for each slot and beat (32). A word
 whose bit is clear is written without a read, so the first fragment to reach
@@ -172,12 +184,50 @@ serves a drain request in a cycle whose input register needs no read, and
 never while a word of the same slot is in its input or accumulate stage. A
 request that has waited 16 cycles raises ``word_hold``.
 
-Read-port budget. At k = 16, m = 4 an engine spends 1,024 cycles on a stripe
-and needs 960 accumulate reads and 64 drain reads, so every read cycle is
-used. A drain must fall in the 64 read-free cycles of fragment 0 of the
-engine's next stripe. The arbiter spaces grants by ``16 (m + 1)`` cycles so that the
-engines finish a drain's length apart, with 16 cycles to spare for the
-merge unit's change of engine.
+Read-port budget. At k = 16, m = 4 an engine spends 1,024 cycles on a
+stripe and needs 64 drain reads for the stripe before it. How many of the
+remaining cycles need a read, and when the free ones come, depends on the
+arrival order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrival order
+     - accumulate reads
+     - read-free cycles
+     - how the free cycles come
+   * - protocol order (fragment by fragment)
+     - 960
+     - 64
+     - one run of 64, fragment 0 of the stripe
+   * - interleaved order (offset by offset), no held lanes
+     - 960
+     - 64
+     - 16 runs of 4, one every 64 cycles
+   * - interleaved order, lanes 0 and 2 held
+     - 480
+     - 544
+     - every other cycle, and 4 at each offset
+
+In protocol order a lane's next word is at the next beat, so the held lanes
+never match and the budget is the same as without them. A drain then falls
+in the 64 read-free cycles of fragment 0 of the engine's next stripe. The
+arbiter spaces grants by ``16 (m + 1)`` cycles so that the engines finish a
+drain's length apart, with 16 cycles to spare for the merge unit's change
+of engine.
+
+In interleaved order without held lanes a drain finds 8 to 10 free cycles
+before its requests age to 16 cycles and raise ``word_hold``, and a stripe
+takes 1,235 cycles (26.4 bytes per cycle, run record interleaved-drain).
+With lanes 0 and 2 held, a drain reads every other cycle and takes about
+128 cycles, so the four drains of a round of stripes need about 530 of its
+1,024 cycles in the merge unit, and ``ing_tready`` stays high through the
+bench's steady-state window. Holding one
+lane only gives a read every fourth cycle, 256 cycles a drain and four
+drains a round, which leaves the merge unit no time to change engines (30.1
+bytes per cycle in the bench). Holding all four lanes frees every cycle but
+costs 1,024 flops an engine, which did not fit the engine's outline (run
+record interleaved-held-lanes).
 
 Merge. The merge unit drains the oldest job that has not been drained, once
 its context owes no beats. The drain must meet the read-free cycles of fragment
@@ -1509,3 +1559,18 @@ Changes after the freeze:
   rises from 60.5% to 69.0% at synthesis and routes globally without
   overflow (run record engine-outline).
 
+- Lanes 0 and 2 of each engine hold the words that they last wrote
+  (section Datapath and pipeline, Held lanes). Reason: the top's goal of
+  32.0 bytes per cycle with fragments sent offset by offset failed at
+  26.37 in release 1.1, because a job-order drain found too few read-free
+  cycles (read-port budget above, run record interleaved-drain). The
+  change adds 512 data flops, two tags and a select before the XOR of the
+  accumulate stage. To keep the engine in its outline, its coefficients
+  are now turned into bank order ahead of the multiply (a select on 32
+  bits instead of 256), its input and product data registers have no
+  reset (their valid bits do), and the product's bank rows come from its
+  lane. The engine synthesizes to 8,289 cells, 1,304 flops and 1,170 um2
+  against 7,952 cells, 783 flops and 1,037 um2, and places at 81.1%
+  against 75.5% (run record interleaved-held-lanes). The interleaved run
+  then measures 32.00 bytes per cycle, and the workload, lockstep and
+  latency figures are unchanged.
