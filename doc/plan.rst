@@ -122,12 +122,13 @@ A beat is captured in the ingress port buffer at the end of cycle 0.
      - word j of the head staging entry, with its coefficients, through a mux
        and across the north channel into the engine's input register
    * - 4 to 7
-     - multiply and read
-     - word times four coefficients into the product register; each bank's read
-       address to the macro
+     - read
+     - held-lane tag compare; each bank's read address to the macro; word and
+       the coefficients in bank order into the accumulate register
    * - 5 to 8
      - accumulate
-     - read data XOR product (or the product alone on a first touch) written back
+     - word times four coefficients; read data or held word (or zero on a
+       first touch) XOR product written back
 
 The budget has no spare cycle, so no stage may be added on this path. A
 staging entry is busy from the end of cycle 1 to the end of cycle 6, five
@@ -160,17 +161,32 @@ or more cycles later, while its read-modify-write takes two cycles. The bench
 asserts that no bank reads an address whose write is pending.
 
 Held lanes. Lanes 0 and 2 each keep the four words that their last word
-wrote, one for each bank (512 bits), with that word's slot and beat as a
-tag. Only a lane's own words write those four addresses, so while the tag
+wrote, one for each bank (256 bits a lane, 512 in all), with that word's
+slot and beat as a tag. The held words of a lane load through their own
+clock gate, and a lane's tag and held words change only on a valid word of
+that lane. Only a lane's own words write those four addresses, so while the tag
 matches, the held words equal what the banks hold there. A touched word of
 lane 0 or 2 whose tag matches takes its partial parity from the held words
 and reads no bank. The tag is set as the word leaves the input register and
-the held words as it leaves the product register, so a word that follows
-its lane's last one at any distance finds that word's result. In the
-accumulate stage the bank's read data passes one select (read data or held
-word, or zero on a first touch) and the XOR with the product, as before.
-The banks are written on every word, so a drain and a word of another order
-see the same data as without the held lanes.
+the held words as it leaves the accumulate register, so a word that follows
+its lane's last one at any distance finds that word's result. The touched
+bit still decides a first touch, which writes the product alone whatever
+the tag says, and the touched bits clear at reset and at a slot's release.
+The tags and their valid bits reset, while the held words, like the word
+and coefficients in the input and accumulate registers, have no reset and
+are read only behind a valid bit, a touched bit and a tag.
+
+In the accumulate stage the bank's read data meets one select, between
+itself and the held word or zero (formed from registers before the read
+data arrives), and then the XOR with the product, two levels as before the
+held lanes. The multiply now shares that cycle. Its word and coefficients
+come from the accumulate register, so its 64-bit word and four bytes
+replace four 64-bit products there, and the product reaches the XOR well
+before the read data, which leaves the macro 218 ps after its clock at SS.
+The coefficients are turned into bank order in the read stage, a select on
+32 bits instead of 256 products. The banks are written on every word, so a
+drain and a word of another order see the same data as without the held
+lanes.
 
 Touched bits. Each engine keeps one bit for each slot and beat (32). A word
 whose bit is clear is written without a read, so the first fragment to reach
@@ -180,9 +196,11 @@ that beat, so all four lanes see the same value.
 Drain. A drain read takes all four banks at ``{slot, p, b}`` and gives the
 whole egress beat of row ``p``; bank ``i`` holds lane ``(i - p) mod 4``, and the
 engine turns the lanes back into order before its output register. The engine
-serves a drain request in a cycle whose input register needs no read, and
-never while a word of the same slot is in its input or accumulate stage. A
-request that has waited 16 cycles raises ``word_hold``.
+serves a drain request in a cycle whose input register needs no bank read
+(empty, a first touch or a held-lane hit), and never while a word of the
+same slot and offset is in its input or accumulate register. Its queue holds
+eight requests, and a request that has waited 16 cycles raises
+``word_hold``.
 
 Read-port budget. At k = 16, m = 4 an engine spends 1,024 cycles on a
 stripe and needs 64 drain reads for the stripe before it. How many of the
@@ -229,12 +247,25 @@ bytes per cycle in the bench). Holding all four lanes frees every cycle but
 costs 1,024 flops an engine, which did not fit the engine's outline (run
 record interleaved-held-lanes).
 
+For other codes, a stripe of k fragments gives its engine 64k word cycles,
+and a drain of m rows needs 16m reads. In protocol order the drain still
+fits in the 64 read-free cycles of fragment 0. In interleaved order with
+held lanes a drain takes about 32m cycles, and the merge unit drains the
+four engines in turn, so the round keeps one beat a cycle only while
+4 (32m + 5) is at most 64k, about k >= 2m + 1. At k = 16, m = 4 half the
+round is spare. At k = 8, m = 4 the drains need about 530 of 512 cycles,
+about 31 bytes per cycle. The held lanes help only where a lane's next word
+has the same slot and beat. Fragments sent in bursts of two or more beats,
+or two stripes mixed on one engine, read the banks as in protocol order
+while their free cycles come as in interleaved order. The bench measures the
+interleaved order at k = 16, m = 4 only, and none of these other orders.
+
 Merge. The merge unit drains the oldest job that has not been drained, once
 its context owes no beats. The drain must meet the read-free cycles of fragment
 0 of the engine's next stripe, which follow the last beat directly, so it does
 not wait for the last beat to land. A request waits in the merge unit while a
 staging entry holds a beat of the same context and offset, and in the engine
-while such a word is in its input or product register. It
+while such a word is in its input or accumulate register. It
 issues one request a cycle against free places in the eight-beat egress
 buffer (buffer level plus outstanding requests below eight). Requests go to
 one engine at a time; before moving to another engine it waits for all
@@ -776,7 +807,7 @@ buffer beside the port. Each engine stitches two chains behind its own
 remaining bits. At the top, the engine chains on bits ``2e`` and ``2e + 1``
 run from the scan input port through the engine to the scan output port
 alone, as the RTL connects them, so the netlist matches the RTL at every
-engine pin (391 or 392 flops). The top's core flops make up its own 15 core
+engine pin (572 flops each, 391 or 392 before the held lanes). The top's core flops make up its own 15 core
 chains of equal length (530 or 531 flops in the present build), and its
 APB flops the 16th (97). A chain through an engine used to take a head and
 a tail of top flops so that all core chains came out at 475 flops, but the
@@ -801,14 +832,14 @@ cells) gives more:
      - cells
      - flops
    * - ``gf_engine``, one copy
-     - 7,948
-     - 783
+     - 8,461
+     - 1,144
    * - ``pequin_ece``, own logic
      - 23,142
      - 8,051
    * - block, E = 4
-     - 54,934
-     - 11,183
+     - 56,986
+     - 12,627
 
 The planned size is therefore corrected to about 55,000 cells, 10% above
 the first estimate, with about 7,900 for each engine. Before the clock
@@ -816,9 +847,11 @@ gates on the beat-wide registers (section RTL freeze) the top had 30,771
 cells and the block 62,563. All cell counts are
 estimates until placement, which adds the buffers of repair.
 
-The engine is 14% over its estimate. Most of it is the multiply-XOR of a
-64-bit word by four coefficients (2,148 of its cells are XNOR2), and its
-783 flops hold the input word, the products and the drain beat. The top
+The engine is 21% over its estimate. Most of it is the multiply-XOR of a
+64-bit word by four coefficients (about 2,150 of its cells are XNOR2), and
+its 1,144 flops hold the input word, the accumulate register's word and
+coefficients, the held lanes (512) and the drain beat. Before the held
+lanes it had 7,948 cells and 783 flops, and the block 54,934 cells. The top
 level's own logic is where the count grew. 5,632 of its 8,051 flops are
 in beat-wide registers:
 
@@ -924,7 +957,9 @@ narrower engine (section RTL freeze), synthesis now gives:
    * - total
      - 13,672
 
-At 52% this asks for 26,290 um2, a 4:1 core of about 324 by 81 um. Three
+At 52% this asks for 26,290 um2, a 4:1 core of about 324 by 81 um. With
+the held lanes the engine synthesizes to 1,132 um2, and the total comes to
+14,053 um2, 50.7% of the committed core. Three
 trials on that outline (A1 to A3) overflowed the global route, the best by
 185 tracks, because the hub cannot hold its logic at the placer's density
 there. The core was then 333.00 by 81.00 um, the smallest of the trials
@@ -1565,12 +1600,15 @@ Changes after the freeze:
   26.37 in release 1.1, because a job-order drain found too few read-free
   cycles (read-port budget above, run record interleaved-drain). The
   change adds 512 data flops, two tags and a select before the XOR of the
-  accumulate stage. To keep the engine in its outline, its coefficients
-  are now turned into bank order ahead of the multiply (a select on 32
-  bits instead of 256), its input and product data registers have no
-  reset (their valid bits do), and the product's bank rows come from its
-  lane. The engine synthesizes to 8,289 cells, 1,304 flops and 1,170 um2
-  against 7,952 cells, 783 flops and 1,037 um2, and places at 81.1%
-  against 75.5% (run record interleaved-held-lanes). The interleaved run
-  then measures 32.00 bytes per cycle, and the workload, lockstep and
-  latency figures are unchanged.
+  accumulate stage. To keep the engine in its outline and its two scan
+  chains within 600 flops, the multiply moves into the accumulate stage,
+  whose register holds the 64-bit word and four coefficients instead of
+  four 64-bit products, the coefficients are turned into bank order ahead
+  of it (a select on 32 bits instead of 256), and the input and
+  accumulate data registers have no reset (their valid bits do). The
+  engine synthesizes to 8,461 cells, 1,144 flops and 1,132 um2 against
+  7,952 cells, 783 flops and 1,037 um2, places at 79.0% against 75.5%,
+  and its chains hold 572 flops each against 392 (run record
+  interleaved-held-lanes). The interleaved run then measures 32.00 bytes
+  per cycle, and the workload, lockstep and latency figures are
+  unchanged.

@@ -116,7 +116,7 @@ module gf_engine (
   // so on a tag match the registers equal the banks and the word reads no
   // bank. With fragments sent offset by offset every other word then leaves
   // the read port free for the drain. The tag is set as the word leaves the
-  // input register and the data as it leaves the product register.
+  // input register and the data as it leaves the accumulate register.
   logic [1:0]  held_valid;
   logic [4:0]  held_tag [2];
   logic        input_hit;
@@ -136,68 +136,81 @@ module gf_engine (
     end
   end
 
-  // MULTIPLY
+  // COEFFICIENT ORDER
 
-  // Row p of lane j goes to bank (j + p) mod 4. The coefficients are turned
-  // into bank order ahead of the multiply, which selects 32 bits, not 256.
+  // Row p of lane j goes to bank (j + p) mod 4, so each bank takes the
+  // coefficient of its own row.
   logic [1:0]  input_row [4];
   logic [7:0]  bank_coef [4];
-  logic [63:0] input_product [4];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       input_row[bank] = 2'(bank) - input_lane;
       bank_coef[bank] = input_coef[8 * input_row[bank] +: 8];
-      input_product[bank] = scale_word(input_data, bank_coef[bank]);
     end
   end
 
-  // PRODUCT REGISTER
+  // ACCUMULATE REGISTER
 
-  logic        product_clk;
-  logic        product_valid;
-  logic        product_read;
-  logic        product_hit;
-  logic [1:0]  product_lane;
-  logic        product_context;
-  logic [3:0]  product_beat;
-  logic [63:0] product_data [4];
+  logic        accumulate_clk;
+  logic        accumulate_valid;
+  logic        accumulate_read;
+  logic        accumulate_hit;
+  logic [1:0]  accumulate_lane;
+  logic        accumulate_context;
+  logic [3:0]  accumulate_beat;
+  logic [63:0] accumulate_data;
+  logic [7:0]  accumulate_coef [4];
 
-  clock_gate product_gate (
+  clock_gate accumulate_gate (
     .clk         (clk),
     .enable      (input_valid | reset),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (accumulate_clk)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      product_valid <= 1'b0;
+      accumulate_valid <= 1'b0;
     end else begin
-      product_valid <= input_valid;
+      accumulate_valid <= input_valid;
     end
   end
 
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (reset) begin
-      product_read <= 1'b0;
-      product_hit <= 1'b0;
-      product_lane <= 2'd0;
-      product_context <= 1'b0;
-      product_beat <= 4'd0;
+      accumulate_read <= 1'b0;
+      accumulate_hit <= 1'b0;
+      accumulate_lane <= 2'd0;
+      accumulate_context <= 1'b0;
+      accumulate_beat <= 4'd0;
     end else begin
-      product_read <= input_touched & !input_hit;
-      product_hit <= input_touched & input_hit;
-      product_lane <= input_lane;
-      product_context <= input_context;
-      product_beat <= input_beat;
+      accumulate_read <= input_touched & !input_hit;
+      accumulate_hit <= input_touched & input_hit;
+      accumulate_lane <= input_lane;
+      accumulate_context <= input_context;
+      accumulate_beat <= input_beat;
     end
   end
 
-  // Data only, qualified by product_valid
-  always_ff @(posedge product_clk) begin
+  // Data only, qualified by accumulate_valid
+  always_ff @(posedge accumulate_clk) begin
+    accumulate_data <= input_data;
     for (int bank = 0; bank < 4; bank++) begin
-      product_data[bank] <= input_product[bank];
+      accumulate_coef[bank] <= bank_coef[bank];
+    end
+  end
+
+  // MULTIPLY
+
+  // The multiply shares its cycle with the bank's read. Its 64-bit word and
+  // four coefficients are registered in place of the four 64-bit products,
+  // which keeps the engine's flops within its two scan chains.
+  logic [63:0] product_data [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      product_data[bank] = scale_word(accumulate_data, accumulate_coef[bank]);
     end
   end
 
@@ -244,13 +257,13 @@ module gf_engine (
   logic       serve;
 
   // A drain read needs every bank, and must not read parity that a word in
-  // the input or product register is still to change. Only words of the same
+  // the input or accumulate register is still to change. Only words of the same
   // context and beat touch that parity, so a drain can start while the last
   // beat of its own stripe is still in the pipeline.
   assign head_address = queue_entry[read_pointer];
   assign head_context = head_address[6];
   assign head_blocked = (input_read | (input_valid & ({input_context, input_beat} == {head_context, head_address[3:0]})))
-                      | (product_valid & ({product_context, product_beat} == {head_context, head_address[3:0]}));
+                      | (accumulate_valid & ({accumulate_context, accumulate_beat} == {head_context, head_address[3:0]}));
   assign serve = (queue_count != 4'd0) & !head_blocked;
 
   assign read_pointer_next = read_pointer + 3'(serve);
@@ -330,14 +343,14 @@ module gf_engine (
 
   // HELD WORDS
   logic [1:0][3:0][63:0] held_word;     // held lane, bank
-  logic [63:0] product_held [4];
+  logic [63:0] held_operand [4];
 
   for (genvar held = 0; held < 2; held++) begin : held_lanes
     logic held_clk;
 
     clock_gate held_gate (
       .clk         (clk),
-      .enable      (product_valid & (product_lane == 2'(2 * held))),
+      .enable      (accumulate_valid & (accumulate_lane == 2'(2 * held))),
       .test_enable (scan_en),
       .gated_clk   (held_clk)
     );
@@ -351,19 +364,19 @@ module gf_engine (
 
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     assign bank_read_address[bank] = input_read ? {input_context, input_row[bank], input_beat} : head_address;
-    assign bank_write_address[bank] = {product_context, 2'(bank) - product_lane, product_beat};
-    assign product_held[bank] = product_hit ? held_word[product_lane[1]][bank] : '0;
+    assign bank_write_address[bank] = {accumulate_context, 2'(bank) - accumulate_lane, accumulate_beat};
+    assign held_operand[bank] = accumulate_hit ? held_word[accumulate_lane[1]][bank] : '0;
 
     // Keep the read data to one select and the XOR, because the macro's
     // clock-to-output already takes a large share of the cycle on this loop.
-    assign bank_write_data[bank] = (product_read ? bank_read_data[bank] : product_held[bank]) ^ product_data[bank];
+    assign bank_write_data[bank] = (accumulate_read ? bank_read_data[bank] : held_operand[bank]) ^ product_data[bank];
 
     bank_ram ram (
       .clk           (clk),
       .read_enable   (bank_read_enable),
       .read_address  (bank_read_address[bank]),
       .read_data     (bank_read_data[bank]),
-      .write_enable  (product_valid),
+      .write_enable  (accumulate_valid),
       .write_address (bank_write_address[bank]),
       .write_data    (bank_write_data[bank])
     );
