@@ -57,3 +57,13 @@ reason = "scan flops are swapped in before placement and chains are stitched aft
 top = "gf_engine_tb"
 files = ["tb/gf_engine_tb.sv"]
 plusargs = ["+test=interlock +seed=1", "+test=hold +seed=2", "+test=reset +seed=3"]
+
+# Held lanes: a lane's next word of its slot and beat at every distance
+# that the word link allows, offset-by-offset stripes with a drain beside
+# them, tags of the other slot, a reuse after release, a reset in mid-traffic,
+# and drain requests meeting hit words of their own offset.
+[[extra_bench]]
+top = "gf_engine_held_tb"
+files = ["tb/gf_engine_held_tb.sv"]
+plusargs = ["+test=distance +seed=1", "+test=interleaved +seed=2", "+test=slots +seed=3",
+            "+test=reset +seed=4", "+test=interlock +seed=5", "+test=hold +seed=6"]
