@@ -7,7 +7,8 @@ A second reading of the plan added cases S1 to S5, a reading of the
 split gather register added G1, and a reading of the descriptor link and
 the core reset tree added D1 to D9, and a reading of the floorplan from
 the budget tables, the narrower engine and the clock and scan gates added
-F1 to F7. Each row gives the
+F1 to F7. A reading of the plan's held lanes, with the requirements alone,
+added H1 to H14 before the change was laid out. Each row gives the
 failing case, its severity, what was done, and the bench run or flow run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -333,3 +334,120 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Figures corrected.
      - none (figures)
+   * - H1
+     - A lane's next word of the same slot and beat comes one, four or
+       twenty cycles after its last one, or after a gap or ``word_hold``,
+       and must find held words equal to the banks.
+     - none
+     - Only lane j writes its four addresses, the tag loads as the word
+       leaves the input register and the held words at the bank write, on
+       a valid word of that lane alone, so a hit at any distance reads the
+       last result.
+     - engine held-lane bench, ``distance`` and ``hold``
+   * - H2
+     - A released slot is reused and its first fragment's word matches a
+       stale tag of the old stripe, or a reset in mid-stripe leaves tags
+       and held words behind.
+     - low
+     - A first touch (touched bit clear, cleared at release and reset)
+       writes the product alone whatever the tag says. Tags reset, held
+       words need none. Stated in the plan.
+     - engine held-lane bench, ``slots`` and ``reset``; four-state reset
+       simulation
+   * - H3
+     - Fragments sent in bursts of two or more beats, random order, or two
+       stripes mixed on one engine rarely match a tag, so their reads are
+       as in protocol order while their free cycles come as in the
+       interleaved order.
+     - medium
+     - Open. The plan's read-port budget and the interface specification
+       say so. Only the protocol and the interleaved orders are held to
+       32.0 by the bench, and no other order is measured.
+     - none yet
+   * - H4
+     - At smaller k against m the four drains of a round, about 32m cycles
+       each at one read every other cycle, no longer fit in the 64k cycles
+       of a round (about 31 bytes per cycle at k = 8, m = 4).
+     - medium
+     - Open. The plan gives the bound, about k >= 2m + 1, and the
+       interface specification repeats it. The bench measures k = 16, m = 4
+       only.
+     - none yet
+   * - H5
+     - The tag compare now lies between the input register and every
+       bank's read enable and read address select, and the drain queue's
+       pop.
+     - medium
+     - A 4-bit compare beside the touched-bit select, which was already on
+       that path. Read from the engine's timing at the global route and
+       sign-off.
+     - engine timing (run record interleaved-held-lanes)
+   * - H6
+     - The accumulate loop's read data might pass a three-way select
+       before the XOR, a level more than before.
+     - low
+     - The held word or zero is formed from registers ahead of the read
+       data, so the read data meets one select and the XOR, two levels as
+       before. The multiply now shares the cycle and arrives before the
+       read data (218 ps from the macro's clock).
+     - engine timing (run record interleaved-held-lanes)
+   * - H7
+     - The engine's density rises in a fixed outline, with no route,
+       timing, IR or B0 figures given.
+     - medium
+     - The multiply moved into the accumulate cycle and the lane select to
+       the coefficients, so the engine places at 79.0% against 75.5%.
+       Route, sign-off and B0 figures are in the run record and the run
+       table.
+     - engine build and sign-off (run record interleaved-held-lanes)
+   * - H8
+     - 1,304 flops in two engine chains give 652 flops a chain, over the
+       plan's 600, and the engine has only two chain bits.
+     - medium
+     - The accumulate register holds the word and coefficients (96
+       flops) instead of four products (256), so the engine has 1,144
+       flops and two chains of 572.
+     - scan insertion report, scan shift check, floorplan check in CI
+   * - H9
+     - Data registers without reset are unknown after reset in a
+       four-state simulation or hold any value after a scan shift.
+     - none
+     - Each is read only behind a valid bit, a touched bit or a tag that
+       resets.
+     - four-state reset simulation, ``core_reset``. A scan shift followed
+       by functional traffic is not run.
+   * - H10
+     - The plan's Drain and Merge paragraphs gave different rules for a
+       drain meeting a word of its own slot.
+     - low
+     - One rule: a word of the same slot and offset in the input or
+       accumulate register blocks the drain, and a hit needs no read.
+     - engine held-lane bench, ``interlock``; engine bench ``interlock``
+   * - H11
+     - Up to eight drain requests wait while an engine serves one every
+       other cycle, which might age a request to 16 cycles.
+     - none
+     - About five requests wait in the engine, so the oldest waits about
+       11 cycles. ``ing_tready`` never falls in the interleaved run's
+       steady state.
+     - ``interleaved``
+   * - H12
+     - The change might cost latency, macros, die area or port budgets.
+     - none
+     - No stage is added, the held words are flops, and the outline and
+       pins are unchanged.
+     - ``latency``, floorplan check in CI
+   * - H13
+     - Figures from before the change stayed in the plan (sizing, outline
+       area, chain lengths).
+     - low
+     - Figures updated from the present synthesis.
+     - none (figures)
+   * - H14
+     - The stage that turns the coefficients into bank order was not
+       named, and a swapped row would corrupt parity.
+     - low
+     - Named: the read stage, into the accumulate register. Every bench
+       uses four distinct random coefficients a word, so a swapped row
+       fails the data checks.
+     - ``workload``, ``interleaved``, engine benches; mutants

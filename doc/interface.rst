@@ -334,7 +334,10 @@ cycle) with four engines, when the DMA complex keeps to this protocol:
 
 Every other order is correct but can be slower, because an engine reads
 its parity banks for a drain only in cycles in which accumulation needs no
-read, and the arrival order decides when those cycles come. The bench
+read, and the arrival order decides when those cycles come. A word of lane
+0 or 2 needs no read when the same lane's last word had the same stripe and
+offset, so sending each stripe offset by offset (beat b of every fragment
+before beat b + 1) also sustains one beat a cycle at k = 16, m = 4. The bench
 measures the sustained rate in the steady state of 28 stripes of k = 16,
 m = 4 (stripes 8 to 23 in grant order):
 
@@ -353,16 +356,19 @@ m = 4 (stripes 8 to 23 in grant order):
      - ``lockstep``
    * - the protocol above, but each stripe sends beat b of every fragment
        before beat b + 1 (fragment 0 beat 0, fragment 1 beat 0, and so on)
-     - 26.37
+     - 32.00
      - ``interleaved``
    * - random order of fragments, stripes and engines, with gaps and bursts
      - not measured
      - ``normal`` (data and order only)
 
-Of the measured orders, only the protocol above sustains 32.0 bytes per
-cycle. The lockstep start and the interleaved order fall short, for the
-causes given in the design review (rows R1 and S3). The interleaved order is still held
-to 32.0 bytes per cycle, and is listed as a miss.
+Of the measured orders, the protocol above and the interleaved order
+sustain 32.0 bytes per cycle. The lockstep start falls short, for the cause
+given in the design review (row R1). The interleaved order reaches 32.0 only
+while each engine's four drains fit in a round of stripes, about
+k >= 2m + 1, and fragments sent in bursts of two or more beats of one
+fragment need a read for every word, as in the protocol order (design
+review, rows H3 and H4). Neither case is measured.
 
 A beat that meets no contention reaches its partial-parity banks within
 9 cycles of the ingress port: the last word of a beat captured at the port
