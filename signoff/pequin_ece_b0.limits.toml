@@ -101,3 +101,11 @@ max = 9
 [[goal]]
 figure = "die_area_um2"                    # outline at the starting 52%: 14,406 um2 of cells and macros at RTL freeze, 4:1 core, 0.54 um margin
 max = 28200
+
+[[goal]]
+figure = "bench_interleaved_bytes_per_cycle"  # FIGURE interleaved_bytes_per_cycle: beat b of every fragment before beat b + 1, same bar as the workload
+min = 32.0
+
+[[goal]]
+figure = "die_area_um2"                    # outline at the starting 52%: 14,406 um2 of cells and macros at RTL freeze, 4:1 core, 0.54 um margin
+max = 28200
