@@ -551,7 +551,9 @@ Known weaknesses
   iteration to its last (the 65th), while sign-off's routing check (the
   router's own rules, tile by tile) and LVS found no violation, short or
   open in the stage's layout. The retry seems to count the aborted
-  attempt's markers. This was read from the logs and not tested.
+  attempt's markers. This was read from the logs and not tested. Run
+  record top-b0-split-retry later showed it from the stage's own reports
+  and databases (a tool weakness).
 - The A0 post-route ECO still routes its touched nets in the global
   router's incremental mode, which counts the destroyed wires' tracks as
   used. In the A0 layout of fad3383, 43 nets had over 40 um of detour (a

@@ -932,6 +932,16 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean on 62 windows
      - 5,849
      - top-b0-eco
+   * - release run of 09a31fa: the top's B0 split read back from its reports and databases; the retry after DRT-1231 reported the aborted attempt's 236 markers, and the stand-alone checker finds the same 245 markers before the split, after it and at the finish
+     - pequin_ece
+     - B0 split (databases read, stage not run again)
+     - -0.1
+     - -0.1
+     - +3.3
+     - 0
+     - 236 reported, none in the layout
+     - 5,849
+     - top-b0-split-retry
    * - clean build of e555c00 (make signoff from a fresh clone): global route repair in rounds, no pin over 120 ps after the fourth; its detailed route held 1 to 9 markers from the 8th to the 53rd iteration at the VDD strap at x = 190.7 um and was stopped
      - pequin_ece
      - route (stopped in the 53rd iteration)

@@ -490,7 +490,8 @@ route stopped on ``u_merge_unit.buffer_data[2008]_reg/SE`` without an
 access point (DRT-1231) at 236 markers; its retry reported the same 236
 markers from its 4th iteration to its last, while the sign-off's routing
 check, which runs the router's rules tile by tile on the final layout,
-and LVS found none (see the README's known weaknesses). The split stage
+and LVS found none. The 236 are the aborted attempt's markers and are
+not in the layout (run record top-b0-split-retry). The split stage
 ended with no pin over the limit and setup at -0.1 ps on the routed
 estimate before its setup swaps (one path, six cells); the final
 summary, on the extracted layout, reads +3.8 ps. Sign-off of ``pequin_ece_b0``:

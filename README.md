@@ -108,7 +108,7 @@ ended when recorded. The release notes keep the detail.
 - The far-sink step finds leaf buffers by the tree builder's names and moves a register only within one root.
 - The top's clock leaf nets run on M2 to M4, although the settings give the clock M6 and M7.
 - The top's B0 sign-off does not keep placement, and the engine's B0 exception list is tied to its ECO's result.
-- The top's B0 split retry reported 236 markers that the routing check and LVS did not find.
+- tool: the router keeps an aborted run's markers in its session, so the top's B0 split retry reported 236 stale markers that are not in the layout (run record top-b0-split-retry).
 - The A0 post-route ECO routes its touched nets in the global router's incremental mode, which counts destroyed wires' tracks as used.
 - The split's mid-path buffer can leave a weak driver over the limit, with an LVT swap as the last step.
 - The B0 ECO swaps flops to LVT and does not repair hold afterwards (+3.3 ps at FF, the thinnest margin).
