@@ -1305,13 +1305,17 @@ Repair at the global route. Both levels repair slew, capacitance, setup
 and hold once more on the global route's estimate, route the touched nets
 again incrementally, and then repair slew in rounds on the new routes,
 each followed by an incremental route of the nets that it touched, until
-the routed estimate shows no pin over the limit (at most six rounds). At
-the top the repair reads the routed estimate back from a SPEF file and
-estimates the nets that it creates from their placement, because with the
-global router following each change ``repair_design`` had not finished its
-first pass over the top's 36,000 nets after 25 minutes. Without this repair
-the top's global route left over 870 pins above the slew limit, on nets
-that the router takes round detours (run record top-global-route-closure).
+the routed estimate shows no pin over the limit (at most six rounds). The
+engines have no rows, so a repeater that a round places over one is moved
+into the channel above or below it before legalization, which would
+otherwise put it back beside its driver at the hub's west edge (run record
+global-route-slew-rounds). At the top the repair reads the routed
+estimate back from a SPEF file and estimates the nets that it creates from
+their placement, because with the global router following each change
+``repair_design`` had not finished its first pass over the top's 36,000
+nets after 25 minutes. Without this repair the top's global route left
+over 870 pins above the slew limit, on nets that the router takes round
+detours (run record top-global-route-closure).
 
 The functional SDC holds ``scan_mode`` at 0, which leaves its net without
 slews, as for ``scan_en``. Its net runs from the west edge to the engines'

@@ -530,7 +530,9 @@ Known weaknesses
   cleared them in its clean build after four rounds, but on trial pinx's
   placement one output buffer's net stayed over the limit through all six
   rounds, as in trial grloop on the build of fad3383 (run record
-  top-global-route-adjustments).
+  top-global-route-adjustments). Run record global-route-slew-rounds later
+  found the cause (each round's repeater put back beside its driver) and
+  fixed the stage.
 - The far-sink step of the clock tree stage finds the leaf buffers by the
   names that the tree builder gives them (``clkbuf_leaf_<n>_<root>``), and
   moves a register only within one root's leaves. In trial pinx2 the

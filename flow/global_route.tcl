@@ -104,6 +104,25 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # three pins of the top over the limit (up to 146.8 ps, behind wires of
   # 70 to 116 um): the rounds go on until the routed estimate shows no pin
   # over the limit, or six have run.
+  #
+  # The engines have no rows. Legalization takes a repeater that the repair
+  # puts over one to the nearest free site, which for a net from the hub to
+  # the west column is the hub's west edge beside its driver. Every round
+  # then added a buffer there and left the wire over both engines as long
+  # as before (apb_prdata[14] on trial pinx's placement, run record
+  # global-route-slew-rounds), so such a repeater is first moved into the
+  # channel above or below the engine, whichever is nearer.
+  set block [ord::get_db_block]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set engine_boxes {}
+  if {[info exists channel_keepouts]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $channel_keepouts} {
+        lappend engine_boxes [$inst getBBox]
+      }
+    }
+  }
+
   set rounds 0
   while {$rounds < 6} {
     routed_estimate
@@ -115,7 +134,25 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
     if {$rounds > 0 && $over == 0} break
     incr rounds
     global_route -start_incremental
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+      dict set existing [$inst getName] 1
+    }
     repair_design_all -slew_margin 10
+
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $existing [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      foreach box $engine_boxes {
+        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+        set south [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
+        set north [expr {[$box yMax] + $halo}]
+        $inst setLocation $x [expr {$y - $south < $north - $y ? $south : $north}]
+        incr moved
+      }
+    }
+    puts "global route repair: $moved repeaters moved off the engines in round $rounds"
     detailed_placement
     check_placement -verbose
     tee -append -file $reports/global_route_usage_final.txt [list global_route -end_incremental -allow_congestion \

@@ -992,6 +992,36 @@ counts the router's markers at the end of detailed routing.
      - 0
      - 1,299
      - top-b0-eco
+   * - trial pinx's placement, clock tree stage again with the far-sink move off, global route of 6225b7a, two threads: ``apb_prdata[14]``'s repeater legalized back to the hub's west edge in every round, one pin over 120 ps after six rounds (137.5 ps)
+     - pequin_ece
+     - global_route
+     - +2.0
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 5,742
+     - global-route-slew-rounds
+   * - the same, repeaters that a round places over an engine moved into the channel before legalization: no pin over 120 ps after the second round
+     - pequin_ece
+     - global_route
+     - +2.0
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 5,740
+     - global-route-slew-rounds
+   * - trial pinx2's clock tree database, global route with the same move, two threads: 8 repeaters moved in the one round, no pin over 120 ps, figures as pinx2's
+     - pequin_ece
+     - global_route
+     - -1.8
+     - -3.9
+     - +10.2
+     - 0
+     - not routed
+     - 5,674
+     - global-route-slew-rounds
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces
