@@ -932,6 +932,16 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean on 62 windows
      - 5,849
      - top-b0-eco
+   * - release run of 09a31fa: the top's B0 split read back from its reports and databases; the retry after DRT-1231 reported the aborted attempt's 236 markers, and the stand-alone checker finds the same 245 markers before the split, after it and at the finish
+     - pequin_ece
+     - B0 split (databases read, stage not run again)
+     - -0.1
+     - -0.1
+     - +3.3
+     - 0
+     - 236 reported, none in the layout
+     - 5,849
+     - top-b0-split-retry
    * - clean build of e555c00 (make signoff from a fresh clone): global route repair in rounds, no pin over 120 ps after the fourth; its detailed route held 1 to 9 markers from the 8th to the 53rd iteration at the VDD strap at x = 190.7 um and was stopped
      - pequin_ece
      - route (stopped in the 53rd iteration)
@@ -982,6 +992,36 @@ counts the router's markers at the end of detailed routing.
      - 0
      - 1,299
      - top-b0-eco
+   * - trial pinx's placement, clock tree stage again with the far-sink move off, global route of 6225b7a, two threads: ``apb_prdata[14]``'s repeater legalized back to the hub's west edge in every round, one pin over 120 ps after six rounds (137.5 ps)
+     - pequin_ece
+     - global_route
+     - +2.0
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 5,742
+     - global-route-slew-rounds
+   * - the same, repeaters that a round places over an engine moved into the channel before legalization: no pin over 120 ps after the second round
+     - pequin_ece
+     - global_route
+     - +2.0
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 5,740
+     - global-route-slew-rounds
+   * - trial pinx2's clock tree database, global route with the same move, two threads: 8 repeaters moved in the one round, no pin over 120 ps, figures as pinx2's
+     - pequin_ece
+     - global_route
+     - -1.8
+     - -3.9
+     - +10.2
+     - 0
+     - not routed
+     - 5,674
+     - global-route-slew-rounds
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces
