@@ -1107,12 +1107,77 @@ Bench runs that decided something
      - 26.37
      - 9
      - interleaved-drain
+   * - lanes 0 and 2 held (attempts 2 and 3)
+     - 32.00
+     - 27.12
+     - 32.00
+     - 9
+     - interleaved-held-lanes
    * - readies held low in reset, 16-cycle minimum reset
      - 32.00
      - 27.12
      - 26.37
      - 9
      - port-ready-reset
+
+Interleaved-order attempts
+--------------------------
+
+The engine alone, from its synthesis to its global route, at four threads,
+on release 1.1's flow and outline. Setup and hold are at the global route
+(hold at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - interleaved (bytes per cycle)
+     - engine cells at synthesis
+     - area at synthesis (um2)
+     - placed utilization
+     - setup WNS at placement (ps)
+     - global route
+     - record
+   * - release 1.1
+     - 26.37
+     - 7,952
+     - 1,037
+     - 75.5%
+     - +110.8
+     - no overflow, +20.8 ps, hold +5.0 ps
+     - interleaved-drain
+   * - 1, all four lanes held
+     - 32.00
+     - 9,873
+     - 1,449
+     - failed (DPL-0036)
+     - not placed
+     - not reached
+     - interleaved-held-lanes
+   * - 2, lanes 0 and 2 held
+     - 32.00
+     - 9,308
+     - 1,255
+     - 84.2%
+     - +93.9
+     - 147 tracks over, -47.3 ps, stopped (GRT-0232)
+     - interleaved-held-lanes
+   * - 3a, 2 with the coefficients in bank order, no data reset
+     - 32.00
+     - 8,289
+     - 1,170
+     - 81.1%
+     - +96.2
+     - no overflow, -2.7 ps, hold +3.8 ps; chains of 652 flops
+     - interleaved-held-lanes
+   * - 3b, 3a with the multiply in the accumulate cycle
+     - 32.00
+     - 8,461
+     - 1,132
+     - 79.0%
+     - +109.9
+     - no overflow, +10.4 ps, hold +6.5 ps; chains of 572 flops
+     - interleaved-held-lanes
 
 Mutant runs of the engine
 -------------------------

@@ -122,7 +122,57 @@ meets one select and the XOR.
 Detailed route
 --------------
 
-(filled in from the engine's route of attempts 3a and 3b)
+Both versions of attempt 3 went on to the engine's detailed route (64
+iterations at most, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - markers after iterations 0, 1, 2, 3, 4
+     - end
+   * - release 1.1 (release run of 09a31fa)
+     - 1,314, 155, 134, 15, 3
+     - none at the 10th iteration
+   * - 3a (81.1%)
+     - 1,789, 370, 273, 21, 12
+     - 1 from the 20th to the 34th, stopped
+   * - 3b (79.0%)
+     - 1,667, 382, 221, 16, 7
+     - none at the 30th iteration (1,742 s)
+
+The tail of 3b stood at bank 0's pin edge (a short between the macro and
+``banks[0].ram.read_data[37]`` on M4 at x = 8.82 um), where the held words'
+logic meets the bank pins. The route converges, but three times slower
+than release 1.1's.
+
+On 3b's routed layout (extracted, SS, before the post-route ECO) the paths
+that the change touched read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+     - what it passes
+   * - input register to a bank's read address or enable
+     - +151.5
+     - ``input_lane`` through the tag and touched select and the address select
+   * - bank read data to bank write data
+     - +350.3
+     - the macro's 239.8 ps, an inverter, the select and three XNOR levels
+   * - accumulate register to bank write data (the multiply)
+     - +85.1
+     - the coefficient powers and the XOR tree, launched 118 ps after the
+       bank's early clock
+   * - held-lane clock gate enables
+     - +391.3
+     - the accumulate register's lane and valid bits
+
+The multiply is now the engine's longest path inside the core, because the
+banks are clocked early for their hold time while the accumulate register
+is not. The port paths (``word_*`` to the input register) stay the
+engine's worst, as in release 1.1.
 
 What was not checked
 --------------------
