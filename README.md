@@ -79,28 +79,33 @@ A0 and B0 but the interleaved-order goal.
 
 ## Open
 
-`signoff/pending` lists both items with their figures, causes and attempts.
+`signoff/pending` lists each item with its figures, causes and attempts.
 
-- **Interleaved fragment order**, 26.37 against 32.0 bytes per cycle at A0
-  and B0. A drain on read-free cycles alone needs five or six more memories
-  than the 19 (run record interleaved-drain).
-- **Starting utilization**, 49.4% against 52% on the committed outline.
-  Three trials on the 52% outline overflowed the global route (the best by
-  185 tracks), and the outline of trial C2 (50.7%) overflowed in clean
+- **Starting utilization**, against 52% on the committed outline: 49.4% in
+  release 1.1, about 50.7% with the held lanes (design plan, section
+  Floorplan). Three trials on the 52% outline overflowed the global route
+  (the best by 185 tracks), and the outline of trial C2 overflowed in clean
   builds. The die-area goal is met (28,143 um2).
+- **Two runs of the locked engine bench**, `hold` and `reset`, fail on the
+  held lanes. Both take it that a stream of beats at one slot and offset
+  reads the banks in every cycle, which the interleaved-order goal must
+  change. The engine's coverage and mutants checks stop at that bench and
+  are open. The engine's held-lane bench passes.
 
 ## Since release 1.1
 
-Main past release 1.1 has no signed-off build. A functional change for the
-interleaved fragment order is being worked on. Commit e555c00 repeats the
-global route's slew repair in rounds, and its clean build ended that stage
-with no pin over 120 ps, but its detailed route stalled at the VDD strap of
-the M5 pair at x = 190.7 um and was stopped. Commit 840c3f0 keeps the north
-and south pins 0.1 um off the strap pairs and moves far clock sinks to a
-nearer leaf. The clean build of ca5e4bc (flow of 840c3f0) routed the top
-clean at the 8th iteration, and its post-route ECO and sign-off had not
-ended when recorded. The release notes keep the detail.
-
+Release 1.1 missed the interleaved-order goal (26.37 against 32.0 bytes
+per cycle). Lanes 0 and 2 of each engine now keep the words that they last
+wrote, so a word whose lane last wrote the same slot and offset reads no
+bank, and the drain finds every other cycle free. The bench then gives
+32.00 for the interleaved order, and 32.00, 27.12 and 9 cycles for the
+workload, lockstep and latency runs as before. To keep the engine in its
+outline the multiply moved into the accumulate cycle. The engine
+synthesizes to 8,461 cells (7,952 before) and places at 79.0% (75.5%).
+Three attempts led there (run record interleaved-held-lanes). Main past
+release 1.1 has no release run yet. The global route's slew rounds now move
+a repeater placed over an engine into a channel (run record
+global-route-slew-rounds). The release notes keep the history.
 ## Known weaknesses
 
 - The A0 and B0 ECOs' detailed route also reroutes some untouched nets, so neither layout keeps every A0 wire.
