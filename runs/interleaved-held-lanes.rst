@@ -174,6 +174,46 @@ banks are clocked early for their hold time while the accumulate register
 is not. The port paths (``word_*`` to the input register) stay the
 engine's worst, as in release 1.1.
 
+Benches
+-------
+
+The top bench passes every run on attempt 3b, and the engine's new
+held-lane bench (six runs: a lane's next word 4 to 24 cycles later, the
+interleaved order in both slots, tags that differ only in the slot, a
+reset in mid-traffic, drains that meet a hitting word, and ``word_hold``)
+passes too. It failed, as it should, on four faults put into a copy of the
+RTL: the tag compare without the slot bit, the held words loaded from the
+product, a hit taken on a first touch, and lane 0's valid bit inverted.
+
+Two runs of the locked engine bench fail:
+
+::
+
+   ERROR cycle 155: word_hold rose 40 cycles after the request, expected 18
+   BENCH FAIL: 1 errors
+   ERROR cycle 63: drain beat with no request outstanding
+   BENCH FAIL: 1 errors
+
+The ``hold`` run sends 13 beats at slot 1, offset 9 and expects a drain
+request for slot 0 to wait until ``word_hold`` rises 18 cycles later. The
+``reset`` run makes requests beside such a stream and resets the engine
+four cycles later, expecting none to be answered. Both take it that a
+stream at one offset reads the banks in every cycle. With the held lanes
+every other word of that stream needs no read, and the engine serves the
+request at once, which is the behaviour that the interleaved order needs:
+the stream of the ``hold`` run is what an engine sees at each offset of an
+interleaved stripe. No engine can serve the interleaved order's drains and
+still hold this request for 16 cycles, so the two runs are listed
+(``signoff/pending``) and stay in the configuration. The sign-off
+command's coverage and mutants checks of the engine stop at the first
+failing run, so at the engine level both are open. The top bench, which
+the engine's configuration also runs, passes.
+
+The reference model has no notion of cycles, so the held lanes change
+nothing in it. The interface specification's table of arrival orders now
+gives 32.00 for the interleaved order, with the limits of rows H3 and H4
+of the design review.
+
 What was not checked
 --------------------
 
