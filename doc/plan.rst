@@ -1186,7 +1186,12 @@ Engine outline. The engine is as tall as the band. Its synthesized cells
 leave the hub too narrow for its logic within the top's die area goal of
 28,200 um2 (see Global route of the top), so the engine was narrowed to
 55.296 by 59.94 um, with a core of 54.216 by 57.78 um (3,133 um2). That is
-69.0% at synthesis and 70.8% with scan (run record engine-outline). The
+69.0% at synthesis and 70.8% with scan (run record engine-outline). With
+the held lanes (section RTL freeze) the cells take 1,132 um2 and the engine
+stands at 72.0% at synthesis, so its target range moved from 67 to 71% to
+70 to 74%. It places at 77.8% at the stitch stage against a ceiling of 78%,
+and its detailed route needs about 30 iterations against 10 before (run
+record interleaved-held-lanes). The
 width is a multiple of the site (0.054 um) and of the M5 pitch (0.048 um),
 so two engines of a pair can abut. An engine's pins then meet the top's M5
 tracks when its corner stands on the 48 nm grid in R0, and 24 nm off it in

@@ -12,7 +12,7 @@ set out_dir $build_root/$level
 # hardened block by its placed content, and is held under a ceiling.
 set targets {
   gf_engine {
-    utilization {0.67 0.71}
+    utilization {0.70 0.74}
     placed_utilization 0.78
     signal_layers {M2 M6}
     supply_layer M6

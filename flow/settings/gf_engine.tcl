@@ -8,7 +8,7 @@ set clock_period_ps 943
 # FLOORPLAN
 set die_area {0 0 55.296 59.940}
 set core_area {0.540 1.080 54.756 58.860}
-set utilization_range {0.67 0.71}
+set utilization_range {0.70 0.74}
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
