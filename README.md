@@ -106,8 +106,12 @@ Three attempts led there (run record interleaved-held-lanes). Main past
 release 1.1 has no release run yet. The global route's slew rounds now move
 a repeater placed over an engine into a channel (run record
 global-route-slew-rounds). The release notes keep the history.
+
 ## Known weaknesses
 
+- The held lanes help only where a lane's next word has the same slot and offset: fragments sent in bursts of two or more beats, two stripes mixed on one engine, and codes with k below about 2m + 1 are not held to 32.0 and not measured (design review, H3 and H4).
+- The engine places at 79.0% with the held lanes, and its detailed route needs about 30 iterations against 10 before.
+- The multiply now shares the accumulate cycle and is the engine's longest internal path (+85.1 ps on the routed layout of the trial, before the ECO), because the banks are clocked early.
 - The A0 and B0 ECOs' detailed route also reroutes some untouched nets, so neither layout keeps every A0 wire.
 - Each incremental route at the global route stage can send untouched nets round new detours.
 - The far-sink step finds leaf buffers by the tree builder's names and moves a register only within one root.
