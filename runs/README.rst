@@ -1022,6 +1022,16 @@ counts the router's markers at the end of detailed routing.
      - not routed
      - 5,674
      - global-route-slew-rounds
+   * - clean build of 6225b7a (flow of 840c3f0); 75 pins over 120 ps after the post-route ECO
+     - pequin_ece
+     - sign-off
+     - +14.2
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 5,732
+     - clean-build-840c3f0
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces
