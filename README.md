@@ -103,7 +103,11 @@ workload, lockstep and latency runs as before. To keep the engine in its
 outline the multiply moved into the accumulate cycle. The engine
 synthesizes to 8,461 cells (7,952 before) and places at 79.0% (75.5%).
 Three attempts led there (run record interleaved-held-lanes). Main past
-release 1.1 has no release run yet. The global route's slew rounds now move
+release 1.1 has no release run yet. A clean build of 6225b7a (the flow of
+840c3f0, before the held lanes) passed the engine at A0 and B0 and routed
+the top clean at the 8th iteration, but its post-route ECO left 75 pins
+over 120 ps, nets that the incremental global route sent round an engine
+(run record clean-build-840c3f0). The global route's slew rounds now move
 a repeater placed over an engine into a channel (run record
 global-route-slew-rounds). The release notes keep the history.
 
