@@ -24,7 +24,7 @@ GLOBAL_ROUTE_REPAIR ?= 1
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
 
-.PHONY: signoff block_netlists synth floorplan scan pdn global_place stitch place cts global_route route route_extract eco finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
+.PHONY: signoff block_netlists synth floorplan scan pdn global_place stitch place cts global_route route route_extract eco eco_extract split finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
 
 # SYNTHESIS
 synth: block_netlists
@@ -86,7 +86,7 @@ route: global_route
 # strips the router's patches from the wires that the ECO keeps.
 route_extract: route
 	@$(STAGE) $(OUT)/route_extract.stamp $(OUT)/logs/route_extract.log \
-	  $(OUT)/route.odb flow/extract.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/extract.tcl
+	  $(OUT)/route.odb flow/extract.tcl flow/corners.tcl $(SESSION) -- env EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl
 
 # The routed layout is repaired, and the touched nets routed again
 # (flow/eco.tcl).
@@ -95,9 +95,21 @@ eco: route_extract
 	  $(OUT)/route.odb $(OUT)/route.spef flow/eco.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(SESSION) -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl
 
-finish: eco
+eco_extract: eco
+	@$(STAGE) $(OUT)/eco_extract.stamp $(OUT)/logs/eco_extract.log \
+	  $(OUT)/eco.odb flow/extract.tcl flow/corners.tcl $(SESSION) -- env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl
+
+# Nets still over the slew limit on the ECO's extraction are split on their
+# routes, and the touched nets routed again (flow/split.tcl). A layout with
+# none goes on unchanged.
+split: eco_extract
+	@$(STAGE) $(OUT)/split.stamp $(OUT)/logs/split.log \
+	  $(OUT)/eco.odb $(OUT)/eco.spef flow/split.tcl flow/split_nets.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(SESSION) -- \
+	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/split.tcl
+
+finish: split
 	@$(STAGE) $(OUT)/finish.stamp $(OUT)/logs/finish.log \
-	  $(OUT)/eco.odb flow/finish.tcl flow/corners.tcl flow/reports.tcl $(SESSION) -- $(OPENROAD) flow/finish.tcl
+	  $(OUT)/split.odb flow/finish.tcl flow/corners.tcl flow/reports.tcl $(SESSION) -- env FINISH_INPUT=split $(OPENROAD) flow/finish.tcl
 
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

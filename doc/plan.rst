@@ -1427,6 +1427,15 @@ On the top of the release run of 2c4bcd5 four pins lost their access, and
 the router ended at 24,412 markers, of which sign-off's routing check
 found 3 (run record top-global-route-closure).
 
+The repaired layout is then extracted once more, and every signal net with
+a pin over 114 ps on that extraction is split on its routed wire as in the
+B0 ECO below, with only the touched nets routed again. The ECO's
+incremental global route had sent nets of the south channel under engines
+2 and 3 round by the north channel, which left 75 pins over 120 ps at the
+top in the clean build of 6225b7a (run record post-route-eco-split). A
+layout with no pin over the limit, as the engine's normally is, goes to the
+finish unchanged.
+
 B0 ECO. The B0 stepping's script (eco/) repairs a copy of each level's A0
 database on its extraction: slew with a 10% margin, hold with a 5 ps
 margin, and setup; legalizes only the new and resized cells; destroys the

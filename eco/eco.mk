@@ -37,7 +37,7 @@ b0_eco: b0_start
 # their routes, and the touched nets routed again.
 b0_split: b0_eco
 	@$(STAGE) $(B0_OUT)/split.stamp $(B0_OUT)/logs/split.log \
-	  $(B0_OUT)/routed.odb $(B0_OUT)/routed.spef eco/split.tcl eco/timing.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(B0_SESSION) -- \
+	  $(B0_OUT)/routed.odb $(B0_OUT)/routed.spef eco/split.tcl eco/timing.tcl flow/split_nets.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(B0_SESSION) -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call B0_OPENROAD,eco/split.tcl)
 
 b0_swap: b0_split
@@ -46,7 +46,7 @@ b0_swap: b0_split
 
 b0_finish: b0_swap
 	@$(STAGE) $(B0_OUT)/finish.stamp $(B0_OUT)/logs/finish.log \
-	  $(B0_OUT)/eco.odb flow/finish.tcl flow/corners.tcl flow/reports.tcl $(B0_SESSION) -- $(call B0_OPENROAD,flow/finish.tcl)
+	  $(B0_OUT)/eco.odb flow/finish.tcl flow/corners.tcl flow/reports.tcl $(B0_SESSION) -- env FINISH_INPUT=eco $(call B0_OPENROAD,flow/finish.tcl)
 
 b0_gds: b0_finish
 	@$(STAGE) $(B0_OUT)/gds.stamp $(B0_OUT)/logs/gds.log \

@@ -21,56 +21,6 @@ proc write_timing_reports {tag} {
   close $summary
 }
 
-proc slew_limit {} {
-  tee -quiet -variable worst {report_check_types -max_slew}
-  if {![regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+} $worst -> limit]} {
-    error "no slew limit in the constraints"
-  }
-  return $limit
-}
-
-# Signal nets with a pin over the slew limit less the margin (percent), by
-# database name: the net and its pins over the limit with their slews. A
-# port's net carries the port's name. The limit of the constraints is read
-# again afterwards.
-proc nets_over_slew {margin} {
-  set limit [slew_limit]
-  set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
-  tee -quiet -variable violators {report_check_types -max_slew -violators}
-  read_session_constraints
-  set nets {}
-  foreach line [split $violators \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew]} {
-      continue
-    }
-    set object [get_pins -quiet $name]
-    if {![llength $object]} {
-      set object [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {[llength $object]} {
-      set net [get_nets -of_objects $object]
-    } else {
-      set net [get_nets -quiet $name]
-    }
-    if {![llength $net]} {
-      continue
-    }
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK"} {
-      continue
-    }
-    set name [$db_net getName]
-    if {![dict exists $nets $name]} {
-      dict set nets $name net $net
-      dict set nets $name pins {}
-    }
-    if {[llength $object]} {
-      dict set nets $name pins [linsert [dict get $nets $name pins] end [list $object $slew]]
-    }
-  }
-  return $nets
-}
-
 # The same cell one threshold faster. The flavours share footprint and
 # pins, so a swap leaves the routed wires as they are.
 proc faster_master {master} {

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
-load_corners eco
+load_corners $::env(FINISH_INPUT)
 
 # FILL
 # Decaps go into the gaps first, then plain fillers close the rows.

@@ -1022,6 +1022,26 @@ counts the router's markers at the end of detailed routing.
      - not routed
      - 5,674
      - global-route-slew-rounds
+   * - clean build of 6225b7a, its A0 ECO database split on the routes at the top (52 nets over 114 ps, 121 buffers, 173 signal nets routed again, four threads): no pin over 120 ps at the finish, against 75
+     - pequin_ece
+     - finish
+     - +15.4
+     - 0
+     - +7.8
+     - 0
+     - 0 at the 6th iteration
+     - 5,746
+     - post-route-eco-split
+   * - the same stages on the engine's A0 ECO database of that build: no pin over the limit, so nothing split, and a final database equal to the clean build's
+     - gf_engine
+     - finish
+     - +13.0
+     - 0
+     - +10.0
+     - not routed again
+     - not routed again
+     - 1,277
+     - post-route-eco-split
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

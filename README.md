@@ -160,9 +160,10 @@ and the top's synthesized netlist.
 The stages are synth, floorplan, scan, pdn, global_place, stitch, place,
 cts, global_route (with repair on the routed estimate), route,
 route_extract (the routed layout's SPEF), eco (repair on the extracted
-layout, with only the touched nets routed again), finish (fill, extraction,
-`6_final.*`) and gds. Each stage reruns when the content of its inputs
-changes. `abstract` writes a level's LEF and its Liberty at SS, TT and FF,
+layout, with only the touched nets routed again), eco_extract (the repaired
+layout's SPEF), split (nets still over the slew limit split on their routed
+wires), finish (fill, extraction, `6_final.*`) and gds. Each stage reruns
+when the content of its inputs changes. `abstract` writes a level's LEF and its Liberty at SS, TT and FF,
 one corner a session. `handoff` gathers GDS, LEF, Liberty, netlist, SPEF and
 the SDC of each mode and corner in `build/LEVEL/handoff/`. The hand-off SDC
 holds plain commands with numbers, and the port budgets, which the
