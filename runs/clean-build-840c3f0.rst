@@ -60,9 +60,9 @@ where they run.
 
 We keep the flow of 840c3f0: it routes the top in 8 iterations, with
 better setup than release 1.1 (+14.2 against +5.4 ps). The A0 ECO's
-detours are its open point, and a split of the nets still over the limit
-after the A0 ECO, as the B0 stepping does, is the planned fix (run record
-post-route-eco-split, when it lands). Hold at FF after the B0 ECO fell to
+detours were its open point. A split of the nets still over the limit
+after the A0 ECO, as the B0 stepping does, fixes them on this build (run
+record post-route-eco-split). Hold at FF after the B0 ECO fell to
 +1.1 ps, the thinnest margin so far.
 
 Not checked: the own checks of this build ran after this record was
