@@ -65,5 +65,6 @@ after the A0 ECO, as the B0 stepping does, fixes them on this build (run
 record post-route-eco-split). Hold at FF after the B0 ECO fell to
 +1.1 ps, the thinnest margin so far.
 
-Not checked: the own checks of this build ran after this record was
-written.
+The own checks of the build all passed but the listed utilization (49.38%),
+and every check refused its bad input. Flat timing gave +14.5 ps setup and
++7.2 ps hold, and the B0 top moved 122 of 38,210 instances (0.32%).
