@@ -123,6 +123,8 @@ global-route-slew-rounds). The release notes keep the history.
 - The top's B0 sign-off does not keep placement, and the engine's B0 exception list is tied to its ECO's result.
 - tool: the router keeps an aborted run's markers in its session, so the top's B0 split retry reported 236 stale markers that are not in the layout (run record top-b0-split-retry).
 - The A0 post-route ECO routes its touched nets in the global router's incremental mode, which counts destroyed wires' tracks as used.
+- The A0 ECO's incremental global route can still send a touched net round an engine; the split stage then buffers it along that detour rather than rerouting it short (run record post-route-eco-split).
+- Two builds of the same inputs, the held-lane trial and a first release build that was stopped, wrote clock tree databases that differ by one mirrored instance, and their global routes differed (setup +3.6 and -1.1 ps), so a build does not always repeat a trial exactly.
 - The split's mid-path buffer can leave a weak driver over the limit, with an LVT swap as the last step.
 - The B0 ECO swaps flops to LVT and does not repair hold afterwards (+3.3 ps at FF, the thinnest margin).
 - The top's overflow swings by hundreds of tracks with small placement changes, so the outline is no proven minimum.
