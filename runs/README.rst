@@ -1052,6 +1052,36 @@ counts the router's markers at the end of detailed routing.
      - not routed again
      - 1,277
      - post-route-eco-split
+   * - clean build of d3d63f6 (held lanes, split stage): engine A0 SIGNOFF OPEN on coverage and mutants (the locked engine bench)
+     - gf_engine
+     - sign-off
+     - +9.1
+     - 0
+     - +9.7
+     - 0
+     - 0 at the 30th iteration
+     - 1,404
+     - build-d3d63f6
+   * - clean build of d3d63f6: engine B0, SIGNOFF FAIL on routing (2 markers at bank 0's pin edge after 50 reports) and on the frozen list
+     - gf_engine
+     - B0 sign-off
+     - +8.0
+     - 0
+     - +4.7
+     - 0
+     - 2
+     - 1,430
+     - build-d3d63f6
+   * - clean build of d3d63f6: top A0, SIGNOFF OPEN on levels alone (interleaved goal 32.0 passes); 105 pins over before the ECO, 3 after, none after the split
+     - pequin_ece
+     - sign-off
+     - +8.7
+     - 0
+     - +10.0
+     - 0
+     - 0 at the 8th iteration
+     - 5,627
+     - build-d3d63f6
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

@@ -1,0 +1,96 @@
+Clean build with the held lanes
+===============================
+
+We ran ``make signoff`` of d3d63f6 (the held lanes, the engine's new
+floorplan target, the global route's repeater move and the A0 split stage)
+from a fresh clone with an empty build folder, from 18:20, at four threads
+for the engine and eight for the top. A first build of 141e39d, started at
+17:26, was stopped at the top's detailed route to take the split stage in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - failed or open
+     - setup at SS, hold at FF (ps)
+     - worst slew (ps)
+   * - ``gf_engine``
+     - SIGNOFF OPEN (24 passed)
+     - coverage and mutants (listed: two runs of the locked engine bench)
+     - +9.1, +9.7
+     - 109.8
+   * - ``gf_engine_b0``
+     - SIGNOFF FAIL (25 passed)
+     - frozen (86 moved cells against the 57 named), routing (2 markers)
+     - +8.0, +4.7
+     - 86.5
+   * - ``pequin_ece``
+     - SIGNOFF OPEN (27 passed)
+     - levels (the engine's report says OPEN)
+     - +8.7, +10.0
+     - 113.2
+   * - ``pequin_ece_b0``
+     - see below
+     - 
+     - 
+     - 
+
+Engine
+------
+
+The engine's stages repeated the trial of attempt 3b exactly, up to its
+detailed route (clean at the 30th iteration). Its post-route ECO left no
+pin over the limit, so the split stage copied the layout through. Sign-off
+passed every group but coverage and mutants, which stop at the locked
+engine bench's ``hold`` run (run record interleaved-held-lanes). Port skew
+is 17.4 ps, clock slew 26.2 ps at TT, IR drop 0.58%, power 33.9 mW.
+
+The engine's B0 ECO added 215 slew buffers and one hold buffer and resized
+107 cells (195, 0 and 76 in release 1.1). Its detailed route did not
+converge:
+
+::
+
+   1662 161 111 7 6 6 6 6 5 5 5 5 2 3 3 3 2 2 2 ... 2   (50 reports)
+   b0_drc.rpt: 2 markers
+           1  Metal Spacing on M4
+           1  Short on M4
+   fail rules/Short/M4: bank_write_data[255] and inst:banks[0].ram.macro at 8.822 26.652 um
+   fail rules/Metal_Spacing/M4: bank_write_data[236] and inst:banks[0].ram.macro at 8.846 27.804 um
+
+Both stand at bank 0's pin edge, where the A0 route's last markers stood
+too, on nets that the held words' logic drives. The frozen check also
+fails, because the B0 configuration names the 57 cells that release 1.1's
+ECO moved, and this ECO moves 86 others. That list follows the ECO's
+result and is written again once the routing is fixed.
+
+Top
+---
+
+The top's global route came out as in the trial of attempt 3b (the same
+clock tree database): no overflow, 22 pins over 120 ps before the first
+round and none after the second, setup +3.6 ps, hold +10.1 ps. The
+detailed route ended clean at the 8th iteration (11,940, 3,514, 3,224,
+230, 58, 18, 18, 0). The post-route ECO took the 105 pins over the limit
+on the routed extraction to 3, and the split stage put 6 buffers on those 3
+nets, so the final layout has none:
+
+::
+
+   ECO: 632 cells new, resized or moved, 1111 nets touched
+   split: 3 pins over the limit, 6 buffers on 3 nets over the limit less 5%
+   slew/func/SS 0 pins over; worst wire21140/A 0.1132 ns (at most 0.12)
+   goals: 32 (at least 32), 9 (at most 9), 32 (at least 32)
+
+The top passes every check of its own, the interleaved-order goal
+included (32.0 bytes per cycle), with setup +8.7 ps, hold +10.0 ps, port
+skew 34.0, 36.3 and 38.2 ps at SS, TT and FF, clock slew 24.6 ps, IR drop
+1.23% and 167.7 mW. Its one open item is the engine's OPEN verdict, which
+the levels check carries up.
+
+Not checked
+-----------
+
+The top's B0 stages and sign-off, and the own checks, were still running
+when this record was written.

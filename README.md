@@ -79,37 +79,58 @@ A0 and B0 but the interleaved-order goal.
 
 ## Open
 
-`signoff/pending` lists each item with its figures, causes and attempts.
+`signoff/pending` lists the listed items with their figures and causes.
 
+- **Release 1.2** is not made. A clean build of d3d63f6 (below) passes
+  the top's own checks and goals, but the engine's B0 route ends on two
+  markers and its A0 is open on the locked bench.
+- **Engine B0 routing**: the B0 ECO's detailed route of the denser engine
+  ends with 2 markers at bank 0's pin edge (a short and a spacing on M4),
+  and the B0 configuration's list of moved cells no longer matches the
+  ECO (run record build-d3d63f6).
+- **Two runs of the locked engine bench**, `hold` and `reset`, fail on the
+  held lanes (listed). Both take it that a stream of beats at one slot and
+  offset reads the banks in every cycle, which the interleaved-order goal
+  must change. The engine's coverage and mutants checks stop at that bench,
+  so the engine's A0 is OPEN in every build, and the top's levels check
+  carries that up. The engine's held-lane bench passes.
 - **Starting utilization**, against 52% on the committed outline: 49.4% in
   release 1.1, about 50.7% with the held lanes (design plan, section
   Floorplan). Three trials on the 52% outline overflowed the global route
   (the best by 185 tracks), and the outline of trial C2 overflowed in clean
   builds. The die-area goal is met (28,143 um2).
-- **Two runs of the locked engine bench**, `hold` and `reset`, fail on the
-  held lanes. Both take it that a stream of beats at one slot and offset
-  reads the banks in every cycle, which the interleaved-order goal must
-  change. The engine's coverage and mutants checks stop at that bench and
-  are open. The engine's held-lane bench passes.
 
 ## Since release 1.1
 
 Release 1.1 missed the interleaved-order goal (26.37 against 32.0 bytes
 per cycle). Lanes 0 and 2 of each engine now keep the words that they last
 wrote, so a word whose lane last wrote the same slot and offset reads no
-bank, and the drain finds every other cycle free. The bench then gives
-32.00 for the interleaved order, and 32.00, 27.12 and 9 cycles for the
-workload, lockstep and latency runs as before. To keep the engine in its
-outline the multiply moved into the accumulate cycle. The engine
-synthesizes to 8,461 cells (7,952 before) and places at 79.0% (75.5%).
-Three attempts led there (run record interleaved-held-lanes). Main past
-release 1.1 has no release run yet. A clean build of 6225b7a (the flow of
-840c3f0, before the held lanes) passed the engine at A0 and B0 and routed
-the top clean at the 8th iteration, but its post-route ECO left 75 pins
-over 120 ps, nets that the incremental global route sent round an engine
-(run record clean-build-840c3f0). The global route's slew rounds now move
-a repeater placed over an engine into a channel (run record
-global-route-slew-rounds). The release notes keep the history.
+bank, and the drain finds every other cycle free. The bench gives 32.00
+for the interleaved order, and 32.00, 27.12 and 9 cycles for the workload,
+lockstep and latency runs as before. To keep the engine in its outline the
+multiply moved into the accumulate cycle. Three attempts led there (run
+record interleaved-held-lanes). The global route's slew rounds move a
+repeater placed over an engine into a channel (run record
+global-route-slew-rounds), and a split stage after the A0 post-route ECO
+buffers the nets still over the slew limit along their routes (run record
+post-route-eco-split).
+
+A `make signoff` of d3d63f6 from a fresh clone with an empty build folder
+(run record build-d3d63f6) gave:
+
+| configuration | verdict | setup SS, hold FF (ps) | worst slew (ps) | other figures |
+|---|---|---|---|---|
+| `gf_engine` | SIGNOFF OPEN (24 passed; coverage, mutants listed) | +9.1, +9.7 | 109.8 | 8,457 cells at synthesis, port skew 17.4 ps, IR 0.58%, 33.9 mW |
+| `gf_engine_b0` | SIGNOFF FAIL (routing, frozen) | +8.0, +4.7 | 86.5 | 215 slew buffers, 107 resized |
+| `pequin_ece` | SIGNOFF OPEN (27 passed; levels) | +8.7, +10.0 | 113.2 | interleaved 32.0, port skew 34.0/36.3/38.2 ps, IR 1.23%, 167.7 mW |
+
+![Routed top level with the held lanes](doc/images/pequin_ece_final_d3d63f6.png)
+
+The routed top of that build; the engine is
+`doc/images/gf_engine_final_d3d63f6.png`. An earlier clean build of
+6225b7a, before the held lanes, passed the engine at A0 and B0 but left 75
+pins over 120 ps after the top's post-route ECO (run record
+clean-build-840c3f0). The release notes keep the history.
 
 ## Known weaknesses
 
