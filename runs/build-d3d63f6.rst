@@ -60,7 +60,18 @@ converge:
    fail rules/Metal_Spacing/M4: bank_write_data[236] and inst:banks[0].ram.macro at 8.846 27.804 um
 
 Both stand at bank 0's pin edge, where the A0 route's last markers stood
-too, on nets that the held words' logic drives. The frozen check also
+too, on nets that the held words' logic drives. At B0's 90 ps the repair
+found 394 slew violations, against 340 in release 1.1: each bit of a
+bank's write data now drives the macro pin and two held-word flops. Six of
+the new slew buffers stood stacked at x = 9.61 um in the strip beside bank
+0's pins. A trial that moved the repair's slew buffers off the pin-edge
+strips before legalization (5 moved, on a copy of this build's engine, not
+committed) still held 5 to 6 markers from the 10th to the 24th iteration,
+all shorts of ``bank_write_data`` nets with the macro and the supply
+straps on M4 at x = 8.5 to 8.9 um, so the buffers were not the cause. The
+nets that the B0 repair touches at that pin edge find no clean access with
+their neighbours' wires fixed, where the A0 route, which routes them all
+together, converged. The fix is open. The frozen check also
 fails, because the B0 configuration names the 57 cells that release 1.1's
 ECO moved, and this ECO moves 86 others. That list follows the ECO's
 result and is written again once the routing is fixed.
