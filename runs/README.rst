@@ -1082,6 +1082,16 @@ counts the router's markers at the end of detailed routing.
      - 0 at the 8th iteration
      - 5,627
      - build-d3d63f6
+   * - clean build of d3d63f6: top B0, SIGNOFF FAIL on levels alone (the engine's B0); worst slew 86.0 ps, 158 of 37,333 instances moved
+     - pequin_ece
+     - B0 sign-off
+     - +7.5
+     - 0
+     - +2.6
+     - 0
+     - 0 (routing check), DRC clean
+     - 5,779
+     - build-d3d63f6
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

@@ -31,10 +31,10 @@ for the engine and eight for the top. A first build of 141e39d, started at
      - +8.7, +10.0
      - 113.2
    * - ``pequin_ece_b0``
-     - see below
-     - 
-     - 
-     - 
+     - SIGNOFF FAIL (28 passed)
+     - levels (the engine's B0 report says FAIL)
+     - +7.5, +2.6
+     - 86.0
 
 Engine
 ------
@@ -100,8 +100,22 @@ skew 34.0, 36.3 and 38.2 ps at SS, TT and FF, clock slew 24.6 ps, IR drop
 1.23% and 167.7 mW. Its one open item is the engine's OPEN verdict, which
 the levels check carries up.
 
+The top's B0 ECO added 1,475 slew buffers and 27 hold buffers, resized 188
+cells and moved 158 of 37,333 instances (0.42%), and routed 2,785 signal
+nets and no clock net again. Its split stage's route ended clean. The top's
+B0 passes every check of its own, the interleaved goal included, with
+setup +7.5 ps, hold +2.6 ps at FF (10 ps uncertainty), worst slew 86.0 ps
+and port skew 37.6 ps. It fails only on levels, which reads the engine's
+B0 FAIL.
+
+The own checks pass but the listed utilization, now 50.75% of the top's
+core at synthesis (engine alone 72.00%): flat timing +9.3 ps setup and
++7.6 ps hold, SLVT 0.61%, hold buffers 3.29%, summed IR drop 1.807% VDD
+and 1.769% VSS, the reset simulation, the B0 moves (engine 92 of 11,286,
+top 158 of 37,333) and the hand-off SDC of both levels.
+
 Not checked
 -----------
 
-The top's B0 stages and sign-off, and the own checks, were still running
-when this record was written.
+``signoff run --release`` was not run, since no configuration is free of
+open or failed items. The engine's B0 routing is not fixed.

@@ -94,8 +94,8 @@ A0 and B0 but the interleaved-order goal.
   must change. The engine's coverage and mutants checks stop at that bench,
   so the engine's A0 is OPEN in every build, and the top's levels check
   carries that up. The engine's held-lane bench passes.
-- **Starting utilization**, against 52% on the committed outline: 49.4% in
-  release 1.1, about 50.7% with the held lanes (design plan, section
+- **Starting utilization**, against 52% on the committed outline: 49.38% in
+  release 1.1, 50.75% with the held lanes (design plan, section
   Floorplan). Three trials on the 52% outline overflowed the global route
   (the best by 185 tracks), and the outline of trial C2 overflowed in clean
   builds. The die-area goal is met (28,143 um2).
@@ -123,6 +123,11 @@ A `make signoff` of d3d63f6 from a fresh clone with an empty build folder
 | `gf_engine` | SIGNOFF OPEN (24 passed; coverage, mutants listed) | +9.1, +9.7 | 109.8 | 8,457 cells at synthesis, port skew 17.4 ps, IR 0.58%, 33.9 mW |
 | `gf_engine_b0` | SIGNOFF FAIL (routing, frozen) | +8.0, +4.7 | 86.5 | 215 slew buffers, 107 resized |
 | `pequin_ece` | SIGNOFF OPEN (27 passed; levels) | +8.7, +10.0 | 113.2 | interleaved 32.0, port skew 34.0/36.3/38.2 ps, IR 1.23%, 167.7 mW |
+| `pequin_ece_b0` | SIGNOFF FAIL (28 passed; levels) | +7.5, +2.6 | 86.0 | interleaved 32.0, 158 of 37,333 instances moved, port skew 37.6 ps |
+
+The top passes every check of its own at A0 and B0, the interleaved goal
+included, and is held back only by the engine's verdicts, which the levels
+check carries up. The own checks pass but the listed utilization (50.75%).
 
 ![Routed top level with the held lanes](doc/images/pequin_ece_final_d3d63f6.png)
 
