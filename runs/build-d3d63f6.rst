@@ -112,7 +112,8 @@ The own checks pass but the listed utilization, now 50.75% of the top's
 core at synthesis (engine alone 72.00%): flat timing +9.3 ps setup and
 +7.6 ps hold, SLVT 0.61%, hold buffers 3.29%, summed IR drop 1.807% VDD
 and 1.769% VSS, the reset simulation, the B0 moves (engine 92 of 11,286,
-top 158 of 37,333) and the hand-off SDC of both levels.
+top 158 of 37,333) and the hand-off SDC of both levels, and every own
+check refused its bad input.
 
 Not checked
 -----------
