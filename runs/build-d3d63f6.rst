@@ -71,7 +71,16 @@ all shorts of ``bank_write_data`` nets with the macro and the supply
 straps on M4 at x = 8.5 to 8.9 um, so the buffers were not the cause. The
 nets that the B0 repair touches at that pin edge find no clean access with
 their neighbours' wires fixed, where the A0 route, which routes them all
-together, converged. The fix is open. The frozen check also
+together, converged. The fix is open.
+
+The nets at fault show why they are long. ``bank_write_data[255]`` runs
+from its XNOR at (1.13, 45.09) um, beside the two held-word flops that it
+also drives (y = 43.5 to 44.3 um), down bank 0's pin edge to ``wdata_in[63]``;
+``bank_write_data[236]`` and ``[252]`` likewise start at y = 44.8 um and
+took B0 slew buffers at x = 9.61 um, y = 26.7 and 28.4 um. In release 1.1
+each such XNOR drove the macro pin alone and stood near it. Keeping the
+accumulate logic and the held words beside their bank's pin edge, or
+repairing these nets to the B0 limit at A0, are the next things to try. The frozen check also
 fails, because the B0 configuration names the 57 cells that release 1.1's
 ECO moved, and this ECO moves 86 others. That list follows the ECO's
 result and is written again once the routing is fixed.
