@@ -69,7 +69,7 @@ set start_pins [pins_by_net]
 
 
 # REPAIRS
-set slew_margin 10
+set slew_margin $b0_slew_margin
 repair repair_design_all -slew_margin $slew_margin
 set slew_buffers [new_cells $start]
 

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # were judged on that estimate as well (run record top-b0-eco). Each signal
 # net with a pin still over the limit less the margin is split on its
 # routed wire (flow/split_nets.tcl).
-set split_margin 5
+set split_margin $b0_split_margin
 set split_span 60.0
 set split_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
 set split_nets [nets_over_slew $split_margin]

@@ -59,13 +59,5 @@ reason = "scan flops are swapped in before placement and chains are stitched aft
 [frozen]
 start = "build/gf_engine/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["_08888_", "_08924_", "_09036_", "_09072_", "_09090_", "_10728_", "_10760_", "_13198_",
-          "_13686_", "_13718_", "_14320_", "_14411_", "_14541_", "place2600", "place2633",
-          "output3870", "output3872", "output3879", "output3880", "output3881", "output3864",
-          "output3863", "output3866", "output3868", "output3867", "output3869", "output3851",
-          "output3853", "output3852", "output3854", "output3859", "output3840", "output3842",
-          "output3843", "output3845", "output3846", "output3836", "output3828", "output3832",
-          "output3835", "output3837", "output3816", "output3817", "output3820", "output3821",
-          "output3822", "output3814", "output3815", "output3799", "output3802", "output3658",
-          "output3622", "output3623", "place2775", "place2561", "place2647", "place2649"]
-reason = "cells that the ECO resized, legalized beside their old place (moved lines of build/gf_engine_b0/reports/b0_changes.txt)"
+except = ["_08191_", "_08195_", "_09677_", "_14067_", "place2868"]
+reason = "cells that the ECO resized, legalized beside their old place (moved lines of build/gf_engine_b0/reports/b0_changes.txt, printed by eco/frozen_except.py)"

@@ -77,3 +77,9 @@ set threads 4
 
 # REPAIR
 set setup_repair_options {}
+
+# The B0 ECO's slew margins in percent of the B0 stepping's limit: the
+# repair's on the routed extraction, and the split's on the extraction of
+# the repaired layout.
+set b0_slew_margin 10
+set b0_split_margin 5

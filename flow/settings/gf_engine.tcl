@@ -81,3 +81,13 @@ set early_sinks {
 # M5 beside each bank's pin edge at half its tracks (layers and share taken
 # away). A region adjustment of M3 gave that layer 3.9 million tracks.
 set pin_edge_adjustment {M5 0.50}
+
+# B0 ECO
+# The B0 repair and split work to the B0 limit itself on the extraction,
+# and the Vt swaps that follow keep 3% off it. With the margins of 10% and
+# 5%, the repair rerouted 573 nets and the split 12 more, and both routes
+# held markers at bank 0's pin edge to the last iteration, where nets ran
+# down from the held words north of the bank (run record
+# engine-b0-pin-edge). With none, 140 nets and one split route clean.
+set b0_slew_margin 0
+set b0_split_margin 0
