@@ -1453,6 +1453,14 @@ over 90 ps in the top's B0 of the release run of fad3383, and none with
 the plain route, the split and the swaps in trial b0gr on the same A0
 database (run record top-b0-eco). The A0 post-route ECO keeps the incremental mode.
 
+In the engine the B0 repair and the split work to 90 ps itself. Each bit
+of the write data there drives a bank's pin and two held-word flops, and
+the flops that spill over the bank's ends bring their nets down the pin
+edge. With the 10% margin the ECO rerouted 573 nets, and its route held
+two markers at bank 0's pin edge to the last iteration. With none it
+reroutes 140, the split buffers one net, and the Vt swaps take the ports
+and the pins within 3% of the limit (run record engine-b0-pin-edge).
+
 Over a hardened block whose abstract blocks the layers up to the one below
 the top's top layer, the global router also gives that top layer no tracks,
 although the block leaves it free; this was seen with M7 over engines that

@@ -1092,6 +1092,76 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean
      - 5,779
      - build-d3d63f6
+   * - engine's repairs before routing at the B0 limit (25% margin at placement, clock tree and global route), from the build of d3d63f6's scan-stitched engine; stopped
+     - gf_engine
+     - detailed route, 43rd iteration
+     - +5.3 (global route)
+     - 0
+     - +5.7 (global route)
+     - not read
+     - 3 at bank 0's pin edge from the 27th iteration
+     - 1,410
+     - engine-b0-pin-edge
+   * - the same at 32%; stopped
+     - gf_engine
+     - detailed route, first iterations
+     - -12.1 (global route)
+     - -24.5
+     - +7.9 (global route)
+     - not read
+     - not reached
+     - 1,431
+     - engine-b0-pin-edge
+   * - B0 ECO with M5 blocked on two tracks inside each pin edge, 10% margin; stopped
+     - gf_engine
+     - B0 ECO route, 28th iteration
+     - not read
+     - not read
+     - not read
+     - not read
+     - 8
+     - not read
+     - engine-b0-pin-edge
+   * - B0 ECO with the blockages and no margin, split at 5% (31 buffers); stopped
+     - gf_engine
+     - B0 split route, 40th iteration
+     - not read
+     - not read
+     - not read
+     - not read
+     - ECO route 0, split route 2
+     - not read
+     - engine-b0-pin-edge
+   * - B0 ECO with no margin (140 nets), split at 5% (32 buffers on 117 nets); stopped
+     - gf_engine
+     - B0 split route, 20th iteration
+     - +6.0 (ECO route)
+     - 0
+     - +4.5 (ECO route)
+     - 0
+     - ECO route 0 at the 7th iteration, split route 5
+     - 1,410
+     - engine-b0-pin-edge
+   * - B0 ECO with a 5% margin (260 nets), split at 5%; stopped when the next row was chosen
+     - gf_engine
+     - B0 split route, first iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - ECO route 0, split route 70 after one iteration
+     - not read
+     - engine-b0-pin-edge
+   * - B0 ECO and split with no margin (chosen): 69 slew buffers, 5 moved, 1 split buffer, 61 Vt swaps; sign-off fails on record alone (figures of release 1.1)
+     - gf_engine
+     - B0 sign-off
+     - +5.5
+     - 0
+     - +4.3
+     - 0
+     - 0 at the 6th iteration of the split
+     - 1,411
+     - engine-b0-pin-edge
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces
