@@ -24,7 +24,7 @@ GLOBAL_ROUTE_REPAIR ?= 1
 # Every OpenROAD stage reads these, so each is an input of every stage.
 SESSION := flow/load.tcl $(SETTINGS) flow/constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
 
-.PHONY: signoff block_netlists synth floorplan scan pdn global_place stitch place cts global_route route route_extract eco eco_extract split finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
+.PHONY: signoff block_netlists synth floorplan scan pdn global_place stitch place cts global_route route route_extract eco eco_extract split split_extract swap finish gds abstract handoff check_floorplan ci ci_model ci_flow clean block_views
 
 # SYNTHESIS
 synth: block_netlists
@@ -107,9 +107,20 @@ split: eco_extract
 	  $(OUT)/eco.odb $(OUT)/eco.spef flow/split.tcl flow/split_nets.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(SESSION) -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/split.tcl
 
-finish: split
+# The split layout is extracted, and the cells of the setup paths within
+# 2 ps of missing take a faster threshold on that extraction
+# (flow/swap.tcl).
+split_extract: split
+	@$(STAGE) $(OUT)/split_extract.stamp $(OUT)/logs/split_extract.log \
+	  $(OUT)/split.odb flow/extract.tcl flow/corners.tcl $(SESSION) -- env EXTRACT_STAGE=split $(OPENROAD) flow/extract.tcl
+
+swap: split_extract
+	@$(STAGE) $(OUT)/swap.stamp $(OUT)/logs/swap.log \
+	  $(OUT)/split.odb $(OUT)/split.spef flow/swap.tcl flow/vt_swap.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/swap.tcl
+
+finish: swap
 	@$(STAGE) $(OUT)/finish.stamp $(OUT)/logs/finish.log \
-	  $(OUT)/split.odb flow/finish.tcl flow/corners.tcl flow/reports.tcl $(SESSION) -- env FINISH_INPUT=split $(OPENROAD) flow/finish.tcl
+	  $(OUT)/swap.odb flow/finish.tcl flow/corners.tcl flow/reports.tcl $(SESSION) -- env FINISH_INPUT=swap $(OPENROAD) flow/finish.tcl
 
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -30,14 +30,14 @@ b0_netlist: finish
 
 b0_eco: b0_start
 	@$(STAGE) $(B0_OUT)/eco.stamp $(B0_OUT)/logs/eco.log \
-	  $(B0_OUT)/start.odb $(B0_OUT)/start.spef eco/eco.tcl eco/timing.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(B0_SESSION) -- \
+	  $(B0_OUT)/start.odb $(B0_OUT)/start.spef eco/eco.tcl eco/timing.tcl flow/vt_swap.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(B0_SESSION) -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call B0_OPENROAD,eco/eco.tcl)
 
 # Nets still over the slew limit on the routed extraction are split on
 # their routes, and the touched nets routed again.
 b0_split: b0_eco
 	@$(STAGE) $(B0_OUT)/split.stamp $(B0_OUT)/logs/split.log \
-	  $(B0_OUT)/routed.odb $(B0_OUT)/routed.spef eco/split.tcl eco/timing.tcl flow/split_nets.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(B0_SESSION) -- \
+	  $(B0_OUT)/routed.odb $(B0_OUT)/routed.spef eco/split.tcl eco/timing.tcl flow/vt_swap.tcl flow/split_nets.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(B0_SESSION) -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call B0_OPENROAD,eco/split.tcl)
 
 b0_swap: b0_split
