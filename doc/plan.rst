@@ -1434,7 +1434,11 @@ incremental global route had sent nets of the south channel under engines
 2 and 3 round by the north channel, which left 75 pins over 120 ps at the
 top in the clean build of 6225b7a (run record post-route-eco-split). A
 layout with no pin over the limit, as the engine's normally is, goes to the
-finish unchanged.
+finish unchanged. The split layout is then extracted once more, and the cells of
+every setup path within 2 ps of missing take a faster threshold, which
+keeps the wires. The ECO's reroute had taken one input path of the top
+from +9.6 to -2.1 ps in the clean build of 9e45888, after its repair had
+judged the layout (run record post-route-setup-swaps).
 
 B0 ECO. The B0 stepping's script (eco/) repairs a copy of each level's A0
 database on its extraction: slew with a 10% margin, hold with a 5 ps
@@ -1638,3 +1642,9 @@ Changes after the freeze:
   interleaved-held-lanes). The interleaved run then measures 32.00 bytes
   per cycle, and the workload, lockstep and latency figures are
   unchanged.
+- The held word is picked by a two-way select on the lane's upper bit,
+  where it was an index by that bit, with the same function. Reason:
+  Icarus 13 does not elaborate a packed array indexed by a signal in that
+  assignment, so the reset simulation of the clean builds of d3d63f6 and
+  9e45888 could not run. Synthesis gives the same 8,457 cells, connected
+  in another order, so the layout changes with it.
