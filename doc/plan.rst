@@ -1642,9 +1642,3 @@ Changes after the freeze:
   interleaved-held-lanes). The interleaved run then measures 32.00 bytes
   per cycle, and the workload, lockstep and latency figures are
   unchanged.
-- The held word is picked by a two-way select on the lane's upper bit,
-  where it was an index by that bit, with the same function. Reason:
-  Icarus 13 does not elaborate a packed array indexed by a signal in that
-  assignment, so the reset simulation of the clean builds of d3d63f6 and
-  9e45888 could not run. Synthesis gives the same 8,457 cells, connected
-  in another order, so the layout changes with it.

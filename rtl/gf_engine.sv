@@ -365,7 +365,7 @@ module gf_engine (
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     assign bank_read_address[bank] = input_read ? {input_context, input_row[bank], input_beat} : head_address;
     assign bank_write_address[bank] = {accumulate_context, 2'(bank) - accumulate_lane, accumulate_beat};
-    assign held_operand[bank] = accumulate_hit ? (accumulate_lane[1] ? held_word[1][bank] : held_word[0][bank]) : '0;
+    assign held_operand[bank] = accumulate_hit ? held_word[accumulate_lane[1]][bank] : '0;
 
     // Keep the read data to one select and the XOR, because the macro's
     // clock-to-output already takes a large share of the cycle on this loop.
