@@ -10,6 +10,18 @@ and the own checks with their bad inputs. The newest entry comes first.
 Since release 1.1
 -----------------
 
+The held lanes (run record interleaved-held-lanes) bring the interleaved
+order to 32.00 bytes per cycle. The clean build of d3d63f6 passed every
+check of the top of its own, A0 and B0, and failed the engine's B0 on two
+markers at bank 0's pin edge (run record build-d3d63f6). With the engine's
+B0 repair and split at no margin, the clean build of 9e45888 signed off
+both B0 configurations, with the release bars too for the engine. The
+top's A0 then missed setup by 2.3 ps on one endpoint, after its tree
+stage mirrored one cell otherwise than before, and main adds a swap stage
+for that (run records engine-b0-pin-edge, build-9e45888 and
+post-route-setup-swaps). The engine's A0 stays open on two runs of the
+locked engine bench.
+
 Commit e555c00 repeats the slew repair at the end of the global route
 stage, each round followed by an incremental route of the nets that it
 touched, until no pin is over the limit (at most six rounds). A ``make

@@ -1162,6 +1162,56 @@ counts the router's markers at the end of detailed routing.
      - 0 at the 6th iteration of the split
      - 1,411
      - engine-b0-pin-edge
+   * - clean build of 9e45888 (engine B0 margins): engine A0 SIGNOFF OPEN on coverage and mutants (the locked engine bench), the same databases as the build of d3d63f6
+     - gf_engine
+     - sign-off
+     - +9.1
+     - 0
+     - +9.7
+     - 0
+     - 0 at the 30th iteration
+     - 1,404
+     - build-9e45888
+   * - clean build of 9e45888: engine B0 SIGNOFF PASS, and PASS with the release bars
+     - gf_engine
+     - B0 sign-off
+     - +5.5
+     - 0
+     - +4.3
+     - 0
+     - 0 at the 6th iteration of the split
+     - 1,411
+     - build-9e45888
+   * - clean build of 9e45888: top A0 SIGNOFF FAIL on one setup endpoint (the tree stage mirrored one cell otherwise than in the build of d3d63f6)
+     - pequin_ece
+     - sign-off
+     - -2.3
+     - -2.3
+     - +9.3
+     - 0
+     - 0 (routing check), DRC clean
+     - 5,629
+     - build-9e45888
+   * - clean build of 9e45888: top B0 SIGNOFF PASS; 1,546 cells added, 162 of 37,352 instances moved
+     - pequin_ece
+     - B0 sign-off
+     - +5.0
+     - 0
+     - +3.9
+     - 0
+     - 0 (routing check), DRC clean
+     - 5,782
+     - build-9e45888
+   * - swap stage on a copy of that build's top A0 (13 cells to a faster threshold); sign-off of some groups
+     - pequin_ece
+     - sign-off (--only)
+     - +18.7
+     - 0
+     - +9.3
+     - not routed again
+     - 0 (routing check)
+     - 5,629
+     - post-route-setup-swaps
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

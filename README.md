@@ -11,83 +11,94 @@ as 256-bit AXI4-Stream beats, and finished parity drains in job order onto a
 built in ASAP7 for 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C) as a 4:1 strip
 with 19 SRAM macros.
 
-![Routed top level](doc/images/pequin_ece_final_3f13b20.png)
+![Routed top level](doc/images/pequin_ece_final_9e45888.png)
 
-Routed top level at A0, 334.08 by 84.24 um, from the release run of 3f13b20 (release 1.1 has the same DEF).
+Routed top level at A0, 334.08 by 84.24 um, from the clean build of 9e45888.
 
 ## Targets and results
 
-Release 1.1 is commit a11e5f5, which holds the design, flow and checks of
-09a31fa and the record of its release run. The figures below come from that
-run, one `make signoff` of 09a31fa in a fresh clone with an empty build
-folder, and from its record in `runs/signoff.csv`. Every limit is the
-specification's. Top figures rest on the memories' typical-only views and
-on the engine's timing model, and power rests on estimated SRAM figures, so
-they are estimates.
+The figures below come from one `make signoff` of 9e45888 in a fresh clone
+with an empty build folder (run record build-9e45888), and from its record
+in `runs/signoff.csv`. Every limit is the specification's. Top figures rest
+on the memories' typical-only views and on the engine's timing model, and
+power rests on estimated SRAM figures, so they are estimates.
 
 | target | limit | A0 | B0 |
 |---|---|---|---|
 | clock period, both levels (`core_clk`) | 0.943 ns (1.06 GHz) at SS | met at 0.943 ns | met at 0.943 ns |
-| engine setup slack (func, SS) | at least 0, 28 ps uncertainty | +9.8 ps | +10.1 ps |
-| engine hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.7 ps | +5.2 ps |
-| engine worst slew | 120 ps (A0), 90 ps (B0) | 114.8 ps | 85.6 ps |
-| engine port skew | 47.15 ps (5% of the period) | 12.7 ps | - (a) |
-| engine clock slew (TT) | 60 ps | - (a) | - (a) |
-| engine IR drop | 1.0% per rail | 0.58% VDD, 0.66% VSS | 0.58% VDD, 0.55% VSS |
-| engine die area | - (b) | 3,314 um2, 55.296 um wide | same outline |
-| engine utilization at synthesis | - (b) | 69.0% | same outline |
-| engine cells and macros | at most 21,000 cells at synthesis (1.5 x 14,000) | 7,948 cells at synthesis, 4 macros | 195 slew buffers added, 57 of 10,723 instances moved |
-| engine power (top workload) | printed only | 33.6 mW | 33.6 mW |
+| engine setup slack (func, SS) | at least 0, 28 ps uncertainty | +9.1 ps | +5.5 ps |
+| engine hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.7 ps | +4.3 ps |
+| engine worst slew | 120 ps (A0), 90 ps (B0) | 109.8 ps | 87.3 ps |
+| engine port skew (SS, TT, FF) | 47.15 ps (5% of the period) | 17.4, 11.8, 9.0 ps | 17.5, 12.0, 9.0 ps |
+| engine clock slew (TT) | 60 ps | 26.2 ps | 26.0 ps |
+| engine IR drop | 1.0% per rail | 0.58% VDD, 0.54% VSS | 0.58% VDD, 0.54% VSS |
+| engine die area | - (a) | 3,314 um2, 55.296 um wide | same outline |
+| engine cells and macros | at most 21,000 cells at synthesis (1.5 x 14,000) | 8,457 cells at synthesis, 4 macros | 69 slew buffers and 1 hold buffer added, 5 of 11,286 instances moved |
+| engine power (top workload) | printed only | 33.9 mW | 34.0 mW |
 | engine DRC, LVS, routing | clean | clean, 0 router markers | clean |
-| top setup slack (func, SS) | at least 0, 28 ps uncertainty | +5.4 ps | +4.8 ps |
-| top hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.8 ps | +3.3 ps |
-| top worst slew | 120 ps (A0), 90 ps (B0) | 116.8 ps | 86.5 ps |
-| top port skew (SS, TT, FF) | 47.15 ps at each corner | 30.4, 24.8, 31.7 ps | 30.8, 26.1, 32.9 ps |
-| top clock slew (TT) | 60 ps | 35.0 ps | 35.4 ps |
+| top setup slack (func, SS) | at least 0, 28 ps uncertainty | -2.3 ps, **missed** (b) | +5.0 ps |
+| top hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.3 ps | +3.9 ps |
+| top worst slew | 120 ps (A0), 90 ps (B0) | 119.4 ps | 85.9 ps |
+| top port skew (SS, TT, FF) | 47.15 ps at each corner | 30.6, 33.8, 36.3 ps | 35.5, 38.0, 40.2 ps |
+| top clock slew (TT) | 60 ps | 24.0 ps | 24.1 ps |
 | top IR drop | 2.0% per rail | 1.23% VDD, 1.23% VSS | 1.23% VDD, 1.23% VSS |
-| IR drop, top and engine summed | 3% per rail | 1.82% VDD, 1.88% VSS | not measured |
+| IR drop, top and engine summed | 3% per rail | 1.81% VDD, 1.77% VSS | not measured |
 | top die area (goal) | at most 28,200 um2 | 28,143 um2 | same outline |
-| top starting utilization | 52% | 49.38%, open | same outline |
-| top cells and macros | at most 66,000 own cells at synthesis (1.5 x 44,000), 19 macros in the block | 23,142 own cells at synthesis, 75,557 cells in the block | 77,983 cells in the block, 109 of 38,134 top instances moved |
-| top power (workload) | printed only | 166.3 mW | 166.7 mW |
-| top DRC, LVS, routing | clean | clean (DRC on 62 windows and 62 of a second draw) | same |
+| top starting utilization | 52% | 50.75%, listed | same outline |
+| top cells and macros | at most 66,000 own cells at synthesis (1.5 x 44,000), 19 macros in the block | 23,142 own cells at synthesis, 34,999 top instances placed | 1,546 cells added, 162 of 37,352 top instances moved |
+| top power (workload) | printed only | 167.7 mW | 167.9 mW |
+| top DRC, LVS, routing | clean | clean | clean |
 | workload throughput, 16+4 stripes | at least 32.0 bytes per cycle | 32.00 | same RTL |
 | lockstep start | printed only | 27.12 | same RTL |
-| interleaved fragment order | at least 32.0 bytes per cycle | 26.37, open | same RTL |
+| interleaved fragment order (goal) | at least 32.0 bytes per cycle | 32.00 | same RTL |
 | beat latency, ingress to banks | at most 9 cycles | 9 | same RTL |
 
-(a) The check passed in the engine's sign-off. Its figure is not among those recorded for release 1.1.
+(a) The engine has no area or utilization limit of its own. The starting 52% applies to the top's core.
 
-(b) The engine has no area or utilization limit of its own. The starting 52% applies to the top's core.
+(b) One endpoint, from the input `desc_valid`. The same inputs gave +8.7 ps in the build of d3d63f6, whose clock tree stage mirrored one cell otherwise. Main now adds a stage of Vt swaps after the split, which gave +18.7 ps on a copy of this build's top (run record post-route-setup-swaps). No clean build has run it yet.
 
 The bench figures come from the top-level testbench, which both levels'
-records carry. The release notes, section Release 1.1, give every figure of
-the release run, the results stage by stage and the own checks.
+records carry. The release notes give the history of releases and trials.
 
 ## Verdicts
 
-| configuration | verdict (release 1.1) | release bars (`signoff run --release`) |
+| configuration | verdict (clean build of 9e45888) | release bars (`signoff run --release`) |
 |---|---|---|
-| `gf_engine` (A0) | **SIGNOFF PASS** (26 passed) | **SIGNOFF PASS** (28 passed) |
+| `gf_engine` (A0) | SIGNOFF OPEN (24 passed; coverage and mutants listed) | not run, an item is open |
 | `gf_engine_b0` | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (29 passed) |
-| `pequin_ece` (A0) | SIGNOFF OPEN on the interleaved-order goal (27 passed) | not run, an item is open |
-| `pequin_ece_b0` | SIGNOFF OPEN on the interleaved-order goal (28 passed) | not run, an item is open |
+| `pequin_ece` (A0) | SIGNOFF FAIL (26 passed; slack failed, levels open) | not run, a check failed |
+| `pequin_ece_b0` | **SIGNOFF PASS** (29 passed) | RELEASE_TOP_B0 |
 
-The engine is signed off at A0 and B0. **The top is not signed off**,
-because the command signs off only a PASS. Every check of the top passes at
-A0 and B0 but the interleaved-order goal.
+Release 1.2 is not made. Both B0 configurations are signed off. The
+engine's A0 is open only on the two listed runs of the locked engine
+bench, which the top's levels check carries up. The top's A0 misses setup
+by 2.3 ps on one endpoint.
+
+Of the own checks, the scan shift of both levels, the SLVT share, the
+hold-buffer area, the summed IR drop, the moved instances of both B0
+ECOs and the engine's hand-off SDC passed. Three did not:
+
+- flat timing, -1.5 ps of setup at SS, the top's A0 miss read flat;
+- utilization, 50.75% (listed);
+- the reset simulation could not run, because Icarus 13 does not
+  elaborate one line of the engine (an index into the held words by a
+  signal). It failed the same way in the build of d3d63f6. A two-way
+  select of the same function lets it pass, but changes synthesis, and the
+  engine's placed utilization then exceeds the floorplan check's ceiling
+  (0.782 against 0.78), so the RTL is unchanged and the item is listed.
 
 ## Open
 
 `signoff/pending` lists the listed items with their figures and causes.
 
-- **Release 1.2** is not made. A clean build of d3d63f6 (below) passes
-  the top's own checks and goals, but the engine's B0 route ends on two
-  markers and its A0 is open on the locked bench.
-- **Engine B0 routing**: the B0 ECO's detailed route of the denser engine
-  ends with 2 markers at bank 0's pin edge (a short and a spacing on M4),
-  and the B0 configuration's list of moved cells no longer matches the
-  ECO (run record build-d3d63f6).
+- **Release 1.2** is not made (above).
+- **Top A0 setup**: -2.3 ps on one input path in the clean build of
+  9e45888. The swap stage that mends it on a copy of that build has not
+  run in a clean build (run record post-route-setup-swaps).
+- **Reset simulation** (listed) and **flat timing** (the top's A0 miss
+  read flat), own checks of that build, above.
+- **Main is ahead of that build** by the swap stage, which changes the
+  top's layout, so main needs a clean build of its own.
 - **Two runs of the locked engine bench**, `hold` and `reset`, fail on the
   held lanes (listed). Both take it that a stream of beats at one slot and
   offset reads the banks in every cycle, which the interleaved-order goal
@@ -115,30 +126,18 @@ global-route-slew-rounds), and a split stage after the A0 post-route ECO
 buffers the nets still over the slew limit along their routes (run record
 post-route-eco-split).
 
-A `make signoff` of d3d63f6 from a fresh clone with an empty build folder
-(run record build-d3d63f6) gave:
+The engine's B0 ECO now repairs and splits to the B0 limit itself, with
+no margin, and reroutes 140 nets instead of 573. With the margins of the
+top, its route held two markers at bank 0's pin edge in the build of
+d3d63f6 (run record engine-b0-pin-edge).
 
-| configuration | verdict | setup SS, hold FF (ps) | worst slew (ps) | other figures |
-|---|---|---|---|---|
-| `gf_engine` | SIGNOFF OPEN (24 passed; coverage, mutants listed) | +9.1, +9.7 | 109.8 | 8,457 cells at synthesis, port skew 17.4 ps, IR 0.58%, 33.9 mW |
-| `gf_engine_b0` | SIGNOFF FAIL (routing, frozen) | +8.0, +4.7 | 86.5 | 215 slew buffers, 107 resized |
-| `pequin_ece` | SIGNOFF OPEN (27 passed; levels) | +8.7, +10.0 | 113.2 | interleaved 32.0, port skew 34.0/36.3/38.2 ps, IR 1.23%, 167.7 mW |
-| `pequin_ece_b0` | SIGNOFF FAIL (28 passed; levels) | +7.5, +2.6 | 86.0 | interleaved 32.0, 158 of 37,333 instances moved, port skew 37.6 ps |
+![Routed engine](doc/images/gf_engine_final_9e45888.png)
 
-The top passes every check of its own at A0 and B0, the interleaved goal
-included, and is held back only by the engine's verdicts, which the levels
-check carries up. The own checks pass but the listed utilization (50.75%).
-
-![Routed top level with the held lanes](doc/images/pequin_ece_final_d3d63f6.png)
-
-The routed top of that build; the engine is
-`doc/images/gf_engine_final_d3d63f6.png`. An earlier clean build of
-6225b7a, before the held lanes, passed the engine at A0 and B0 but left 75
-pins over 120 ps after the top's post-route ECO (run record
-clean-build-840c3f0). The release notes keep the history.
+The routed engine of the clean build of 9e45888, 55.296 by 59.94 um.
 
 ## Known weaknesses
 
+- The engine's B0 repair and split aim at the 90 ps limit itself, and only the Vt swaps keep 3% off it. The held-word flops that spill over the banks' ends bring their nets down the pin edges, where a larger B0 change met markers (run record engine-b0-pin-edge).
 - The held lanes help only where a lane's next word has the same slot and offset: fragments sent in bursts of two or more beats, two stripes mixed on one engine, and codes with k below about 2m + 1 are not held to 32.0 and not measured (design review, H3 and H4).
 - The engine places at 79.0% with the held lanes, and its detailed route needs about 30 iterations against 10 before.
 - The multiply now shares the accumulate cycle and is the engine's longest internal path (+85.1 ps on the routed layout of the trial, before the ECO), because the banks are clocked early.
@@ -150,7 +149,7 @@ clean-build-840c3f0). The release notes keep the history.
 - tool: the router keeps an aborted run's markers in its session, so the top's B0 split retry reported 236 stale markers that are not in the layout (run record top-b0-split-retry).
 - The A0 post-route ECO routes its touched nets in the global router's incremental mode, which counts destroyed wires' tracks as used.
 - The A0 ECO's incremental global route can still send a touched net round an engine; the split stage then buffers it along that detour rather than rerouting it short (run record post-route-eco-split).
-- Two builds of the same inputs, the held-lane trial and a first release build that was stopped, wrote clock tree databases that differ by one mirrored instance, and their global routes differed (setup +3.6 and -1.1 ps), so a build does not always repeat a trial exactly.
+- The clock tree stage's `optimize_mirroring` does not always repeat on the same input. The clean builds of d3d63f6 and 9e45888 had equal top databases up to placement, and after the tree one cell stood mirrored the other way. From there the top differed, and its A0 setup came out +8.7 and -2.3 ps (run record post-route-setup-swaps). The held-lane trial and a stopped build had shown the same before.
 - The split's mid-path buffer can leave a weak driver over the limit, with an LVT swap as the last step.
 - The B0 ECO swaps flops to LVT and does not repair hold afterwards (+3.3 ps at FF, the thinnest margin).
 - The top's overflow swings by hundreds of tracks with small placement changes, so the outline is no proven minimum.
@@ -194,7 +193,9 @@ cts, global_route (with repair on the routed estimate), route,
 route_extract (the routed layout's SPEF), eco (repair on the extracted
 layout, with only the touched nets routed again), eco_extract (the repaired
 layout's SPEF), split (nets still over the slew limit split on their routed
-wires), finish (fill, extraction, `6_final.*`) and gds. Each stage reruns
+wires), split_extract (the split layout's SPEF), swap (a faster threshold
+for the cells of setup paths within 2 ps of missing), finish (fill,
+extraction, `6_final.*`) and gds. Each stage reruns
 when the content of its inputs changes. `abstract` writes a level's LEF and its Liberty at SS, TT and FF,
 one corner a session. `handoff` gathers GDS, LEF, Liberty, netlist, SPEF and
 the SDC of each mode and corner in `build/LEVEL/handoff/`. The hand-off SDC
