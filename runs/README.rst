@@ -1192,7 +1192,7 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean
      - 5,629
      - build-9e45888
-   * - clean build of 9e45888: top B0 SIGNOFF PASS; 1,546 cells added, 162 of 37,352 instances moved
+   * - clean build of 9e45888: top B0 SIGNOFF PASS, and PASS with the release bars; 1,546 cells added, 162 of 37,352 instances moved
      - pequin_ece
      - B0 sign-off
      - +5.0

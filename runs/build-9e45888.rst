@@ -47,8 +47,9 @@ Sign-off passed every check, frozen and routing among them. Port skew is
 17.5 ps, clock slew 26.0 ps at TT, IR drop 0.58%, power 34.0 mW.
 
 ``signoff run signoff/gf_engine_b0.toml --release``, from the commit that
-records this build's engine rows in ``runs/signoff.csv`` (8f023d3), gave
-SIGNOFF PASS with 29 checks, record and lock among them.
+records this build's engine rows in ``runs/signoff.csv`` (8f023d3, the
+same rows as c6de64d), gave SIGNOFF PASS with 29 checks, record and lock
+among them.
 
 Top A0
 ------
@@ -82,7 +83,9 @@ The split put 21 buffers on 26 nets and routed clean at its 4th
 iteration. Sign-off passed every check: setup +5.0 ps, hold +3.9 ps at FF,
 worst slew 85.9 ps, port skew 35.5, 38.0 and 40.2 ps, clock slew 24.1 ps,
 IR drop 1.23%, 167.9 mW, DRC, LVS and routing clean, 162 of 37,352
-instances moved. A trial of the same stages on the top of the build of
+instances moved. ``signoff run signoff/pequin_ece_b0.toml --release``
+from c6de64d, which records all four runs' figures, gave SIGNOFF PASS
+with 31 checks, record and lock among them. A trial of the same stages on the top of the build of
 d3d63f6 with this engine's B0 views, run beside this build, gave setup
 +6.5 ps and hold +3.8 ps.
 
@@ -117,4 +120,4 @@ What was not done
 The swap stage that mends the top's A0 setup was run only on a copy of
 this build's top, with a sign-off of some groups (``--only``). The
 mirroring of the tree stage was not made to repeat. No ``--release`` run
-was made where an item is open or failed.
+was made where an item is open or failed (``gf_engine``, ``pequin_ece``).

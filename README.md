@@ -67,9 +67,10 @@ records carry. The release notes give the history of releases and trials.
 | `gf_engine` (A0) | SIGNOFF OPEN (24 passed; coverage and mutants listed) | not run, an item is open |
 | `gf_engine_b0` | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (29 passed) |
 | `pequin_ece` (A0) | SIGNOFF FAIL (26 passed; slack failed, levels open) | not run, a check failed |
-| `pequin_ece_b0` | **SIGNOFF PASS** (29 passed) | RELEASE_TOP_B0 |
+| `pequin_ece_b0` | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (31 passed) |
 
-Release 1.2 is not made. Both B0 configurations are signed off. The
+Release 1.2 is not made. Both B0 configurations are signed off, and pass
+the release bars, run from c6de64d, which records this build's figures. The
 engine's A0 is open only on the two listed runs of the locked engine
 bench, which the top's levels check carries up. The top's A0 misses setup
 by 2.3 ps on one endpoint.
