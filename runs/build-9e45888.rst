@@ -95,7 +95,9 @@ Own checks
 Passed: the scan shift of both levels, the SLVT share and hold-buffer
 area of the block and of each B0 revision, the summed IR drop (1.81% VDD,
 1.77% VSS), the moved instances of both B0 ECOs (5 of 11,286 and 162 of
-37,352) and the hand-off SDC checks. Failed:
+37,352) and the hand-off SDC checks. Every check refused its bad input but
+the reset simulation, which could not run on its case either ("expected a
+miss, got exit 2"). Failed:
 
 ::
 

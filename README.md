@@ -77,7 +77,8 @@ by 2.3 ps on one endpoint.
 
 Of the own checks, the scan shift of both levels, the SLVT share, the
 hold-buffer area, the summed IR drop, the moved instances of both B0
-ECOs and the engine's hand-off SDC passed. Three did not:
+ECOs and the hand-off SDC of every configuration passed, and every bad
+input was refused but the reset simulation's. Three checks did not pass:
 
 - flat timing, -1.5 ps of setup at SS, the top's A0 miss read flat;
 - utilization, 50.75% (listed);
@@ -86,7 +87,8 @@ ECOs and the engine's hand-off SDC passed. Three did not:
   signal). It failed the same way in the build of d3d63f6. A two-way
   select of the same function lets it pass, but changes synthesis, and the
   engine's placed utilization then exceeds the floorplan check's ceiling
-  (0.782 against 0.78), so the RTL is unchanged and the item is listed.
+  (0.782 against 0.78), so the RTL is unchanged and the item is listed. Its bad input
+  could not be judged either (exit 2 where a miss is expected).
 
 ## Open
 
