@@ -4,11 +4,13 @@
 # 2 when it cannot run.
 SIGNOFF_OUT_gf_engine ?= build/signoff/gf_engine
 SIGNOFF_OUT_pequin_ece ?= build/signoff/pequin_ece
+SIGNOFF_OUT_gf_engine_b0 ?= build/signoff/gf_engine_b0
+SIGNOFF_OUT_pequin_ece_b0 ?= build/signoff/pequin_ece_b0
 CHECKS_OUT ?= build/checks
 CHECK_CASES := tests/cases/checks
 FLAT_TIMING_JOBS ?= 2
 
-OWN_CHECKS := flat_timing utilization slvt hold_buffers ir_sum reset_sim
+OWN_CHECKS := flat_timing flat_timing_b0 utilization slvt hold_buffers ir_sum reset_sim
 
 .PHONY: own_checks check_cases $(addprefix check_,$(OWN_CHECKS))
 
@@ -16,6 +18,14 @@ check_flat_timing:
 	@rm -f $(CHECKS_OUT)/flat_timing.txt
 	python3 checks/flat_timing.py --top $(SIGNOFF_OUT_pequin_ece) --engine $(SIGNOFF_OUT_gf_engine) \
 	  --jobs $(FLAT_TIMING_JOBS) --work $(CHECKS_OUT)/flat_timing --verdict $(CHECKS_OUT)/flat_timing.txt
+
+# The B0 revision: both levels' B0 netlists and parasitics, with the B0
+# stepping's constraints read after the top's own.
+check_flat_timing_b0:
+	@rm -f $(CHECKS_OUT)/flat_timing_b0.txt
+	python3 checks/flat_timing.py --top $(SIGNOFF_OUT_pequin_ece_b0) --engine $(SIGNOFF_OUT_gf_engine_b0) \
+	  --sdc flow/constraints/pequin_ece.sdc eco/b0.sdc --name flat_timing_b0 \
+	  --jobs $(FLAT_TIMING_JOBS) --work $(CHECKS_OUT)/flat_timing_b0 --verdict $(CHECKS_OUT)/flat_timing_b0.txt
 
 check_utilization:
 	@rm -f $(CHECKS_OUT)/utilization.txt
@@ -77,10 +87,13 @@ check_handoff_sdc_case:
 
 # BAD INPUTS
 # Each check must report a miss on its case. Flat timing reads the sign-off
-# outputs of both levels with tighter constraints.
+# outputs of both levels with tighter constraints, at A0 and at B0.
 CASE_flat_timing = python3 checks/flat_timing.py --top $(SIGNOFF_OUT_pequin_ece) --engine $(SIGNOFF_OUT_gf_engine) \
   --sdc $(CHECK_CASES)/flat_timing_tight.sdc --modes func --corners SS,FF --jobs $(FLAT_TIMING_JOBS) \
   --work $(CHECKS_OUT)/cases/flat_timing
+CASE_flat_timing_b0 = python3 checks/flat_timing.py --top $(SIGNOFF_OUT_pequin_ece_b0) \
+  --engine $(SIGNOFF_OUT_gf_engine_b0) --sdc $(CHECK_CASES)/flat_timing_b0_tight.sdc --name flat_timing_b0 --modes func --corners SS,FF \
+  --jobs $(FLAT_TIMING_JOBS) --work $(CHECKS_OUT)/cases/flat_timing_b0
 CASE_utilization = python3 checks/utilization.py --top-netlist build/pequin_ece/synth.v \
   --engine-netlist build/gf_engine/synth.v --top-layout $(CHECK_CASES)/utilization_top_short.def \
   --engine-layout $(CHECK_CASES)/utilization_engine.def

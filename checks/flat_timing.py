@@ -19,6 +19,7 @@ parser.add_argument("--corners", default="SS,FF")
 parser.add_argument("--jobs", type=int, default=1)
 parser.add_argument("--work", default="build/checks/flat_timing")
 parser.add_argument("--verdict")
+parser.add_argument("--name", default="flat_timing", help="the check's name in its verdict")
 options = parser.parse_args()
 
 
@@ -119,4 +120,4 @@ def body():
     return True, f"worst flat setup {setup:.1f} ps, hold {hold:.1f} ps, none negative; {scope}"
 
 
-run_check("flat_timing", options.verdict, body)
+run_check(options.name, options.verdict, body)

@@ -63,11 +63,14 @@ proc read_constraints {} {
 
 # The SDC holds scan_en at 0 in functional mode, which leaves its net without
 # slews, so repair would never buffer its fanout of every scan flop. The
-# optimizing stages lift that and cut the paths from scan_en instead, which
-# are static in this mode and timed at 10 ns by sign-off in shift mode.
+# optimizing stages lift that and cut the setup paths from scan_en, which
+# sign-off times at 10 ns in shift mode. Its hold paths stay timed, since they
+# are the same in both modes (one tree, the same port budget and hold
+# uncertainty), so that hold repair covers its arrival at every SE pin and
+# test enable.
 proc release_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # The SDC also holds scan_mode at 0, and its net, which runs from the west

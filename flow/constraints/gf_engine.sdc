@@ -7,10 +7,11 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 5 [get_clocks core_clk]
 
 # MODE
-if {$mode eq "shift"} {
-  # Shift mode: scan_en selects SI on every scan flop and opens every clock gate.
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+# In shift mode, the test mode at the tester's clock, scan_en stays free, so
+# that the mode times the shift cycles (scan_en at 1) and the capture cycles
+# (at 0), and scan_en itself from its pin to the SE pin of every scan flop
+# and the test enable of every clock gate.
+if {$mode ne "shift"} {
   # Functional mode: scan_en is held low by the top.
   set_case_analysis 0 [get_ports scan_en]
 }

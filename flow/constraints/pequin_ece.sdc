@@ -10,9 +10,12 @@ set_clock_uncertainty -hold 5 [get_clocks {core_clk apb_clk}]
 
 # MODE
 if {$mode eq "shift"} {
-  # Shift mode: scan_en selects SI on every scan flop and opens every clock
-  # gate, and scan_mode bypasses both reset synchronizers.
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # Test mode at the tester's clock: scan_mode bypasses both reset
+  # synchronizers. scan_en stays free, so that the mode times the shift
+  # cycles (scan_en at 1) and the capture cycles (at 0), and scan_en itself
+  # from its pin to the SE pin of every scan flop and the test enable of
+  # every clock gate.
+  set_case_analysis 1 [get_ports scan_mode]
 } else {
   # Functional mode: the test controller holds both scan controls low.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -67,6 +70,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 4000 [concat $ingress_out $egress_out $job_out $other_out]
   set_input_delay {*}$apb -max 4000 $apb_in
   set_output_delay {*}$apb -max 4000 $apb_out
+  # scan_en also enables chain 8, so it is timed against apb_clk too, and
+  # its hold at the APB domain's flops is checked (from core_clk it is a
+  # crossing, whose hold is cut below).
+  set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 } else {
   set_input_delay {*}$core -max 380 $ingress_in
   set_output_delay {*}$core -max 380 $ingress_out
