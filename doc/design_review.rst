@@ -366,12 +366,11 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - none yet
    * - H4
      - At smaller k against m the four drains of a round, about 32m cycles
-       each at one read every other cycle, no longer fit in the 64k cycles
-       of a round (about 31 bytes per cycle at k = 8, m = 4).
+       each at one read every other cycle, may no longer fit in the 64k
+       cycles of a round.
      - medium
-     - Open. The plan gives the bound, about k >= 2m + 1, and the
-       interface specification repeats it. The bench measures k = 16, m = 4
-       only.
+     - Open. The bench measures the interleaved order at k = 16, m = 4
+       only, and the documents give no bound for other codes.
      - none yet
    * - H5
      - The tag compare now lies between the input register and every

@@ -193,26 +193,10 @@ Resets
 ------
 
 Both resets are asynchronous and active low, and may be asserted in any
-cycle. Each is synchronized in its own domain, and a reset of one domain clears that domain alone
-(interface specification, section Resets).
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - clears
-   * - ``rst_n``
-     - 34 ``clk`` cycles, and at least 4 ``apb_pclk`` cycles
-     - every core register; the memories keep their content and the
-       queues are empty
-   * - ``apb_presetn``
-     - 8 ``apb_pclk`` cycles
-     - the APB half of the bridge
-
-The core ports take no transfer from the sixth cycle of a core reset until
-up to 10 cycles after ``rst_n`` rises. ``apb_pready`` is 0 from the fourth
-``apb_pclk`` cycle of an APB reset until it ends. The constraints give
+cycle. Each is synchronized in its own domain, and a reset of one domain
+clears that domain alone. The interface specification, section Resets,
+gives each reset's minimum length and the cycles in which the ports stop
+and resume. The constraints give
 ``rst_n`` a recovery bound of two core periods (1,886 ps) and
 ``apb_presetn`` one APB period (5 ns), both counted without clock latency,
 and no hold check, because each reset is released through its
@@ -298,7 +282,9 @@ stand outside the chains. The scan controls are:
      - effect at 1
    * - ``scan_en``
      - 0
-     - 1
+     - 1 while shifting, 0 in a capture cycle; left free by the shift
+       mode's constraints, which time it from its pin to every SE pin and
+       clock-gate test enable at the 10 ns test clock with its 4 ns budget
      - selects the scan input of every scan flop and opens every clock gate
    * - ``scan_mode``
      - 0

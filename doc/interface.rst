@@ -280,7 +280,8 @@ Grant rules, all decided in one cycle from registered state:
   least ``16 * (m + 1)`` cycles.
 - A queue head whose stripe tag equals the tag of a context in use is not
   granted. The other queue's head may be granted meanwhile. Two jobs with
-  one tag therefore never hold contexts together.
+  one tag therefore never hold contexts together. A credit does not carry
+  the class, so a tag waits in at most one queue at a time.
 - Each class counts the beats still owed by its stripes that hold a context.
   A free context goes to the reconstruction head while the reconstruction
   class owes at most ``RECON_OWED_LIMIT`` beats, or when no encode head can
@@ -324,7 +325,9 @@ Ingress protocol for full throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block sustains E x 8 bytes per cycle, 32 bytes per cycle (one beat per
-cycle) with four engines, when the DMA complex keeps to this protocol:
+cycle) with four engines, when the DMA complex keeps to this protocol and
+k >= m + 1. The grant spacing holds a smaller code to k / (m + 1) beats per
+cycle. The protocol:
 
 - Keep one stripe in flight on each engine, using the engine index of each
   credit, and start the stripes in credit order.
@@ -364,11 +367,9 @@ m = 4 (stripes 8 to 23 in grant order):
 
 Of the measured orders, the protocol above and the interleaved order
 sustain 32.0 bytes per cycle. The lockstep start falls short, for the cause
-given in the design review (row R1). The interleaved order reaches 32.0 only
-while each engine's four drains fit in a round of stripes, about
-k >= 2m + 1, and fragments sent in bursts of two or more beats of one
-fragment need a read for every word, as in the protocol order (design
-review, rows H3 and H4). Neither case is measured.
+given in the design review (row R1). Fragments sent in bursts of two or
+more beats of one fragment need a read for every word, as in the protocol
+order (design review, row H3); that order is not measured.
 
 A beat that meets no contention reaches its partial-parity banks within
 9 cycles of the ingress port: the last word of a beat captured at the port
@@ -387,7 +388,9 @@ beats. A drain read of one beat offset waits while a beat of that stripe and
 offset is still on its way to the banks. It gives ``16 * m`` beats in the
 order row 0 beats 0 to 15, row 1 beats 0 to 15, and so on. ``egr_tuser``
 carries the tag, row and beat, and ``egr_tlast`` marks the stripe's last
-beat. After the last beat has been accepted, the completion is presented:
+beat. The completion is presented at the third rising edge after the one
+that accepts the stripe's last beat, or at the second after the one that
+accepts the completion ahead of it, whichever is later:
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +413,9 @@ defined, because an offset that no accepted beat reached still holds the
 content of an earlier stripe.
 
 Completions come in grant order. When the completion has been accepted, the
-context is released: its touched bits and counts are cleared and it can be
-granted again four cycles after the completion was accepted. Releases happen one at a time, so two
+context is released: its touched bits and counts are cleared, so its next
+credit can come at the sixth rising edge after the one that accepted the
+completion. Releases happen one at a time, so two
 contexts are never freed in one cycle. Back-pressure on egress or
 completions never loses a beat or a completion. It stops draining once the
 egress buffer of eight beats is full, and stops grants once every context
@@ -476,13 +480,16 @@ into the core clock domain, so each takes several ``apb_pclk`` cycles, with
      - coefficient set of matrix ``a`` and fragment ``f`` at
        0x800 + 64a + 4f; byte ``p`` is the coefficient for parity row ``p``
 
+Bits that the table does not list read 0, and writes to them are ignored.
+
 The coefficient memory holds two sets in each 64-bit word, the even fragment
 in the low half. Each 32-bit write replaces exactly its own set: the core
 reads the word, replaces the half and writes it back before the access
 completes. The memory's content after power-up is unknown, so software
 loads every set that a matrix uses before granting a job on it. Rewriting a
 matrix while a stripe that uses it is in flight gives that stripe's beats
-either the old or the new set, beat by beat.
+either the old or the new set, beat by beat in arrival order: once a beat
+has the new set, every later beat has it.
 
 An APB access takes the coefficient memory for one cycle (a read) or two
 (a write), with priority over the ingress lookup, which waits those cycles.
@@ -506,7 +513,7 @@ domain alone clears that domain's logic only.
        registers of the core half of the APB bridge. The coefficient memory
        and the queue memories keep their content, but the queues are empty.
    * - apb_presetn
-     - 8 cycles of ``apb_pclk``
+     - 8 cycles of ``apb_pclk`` and at least 8 cycles of ``clk``
      - the APB half of the bridge
 
 The core reset reaches every unit of the core, the engines included, through
@@ -544,8 +551,9 @@ rises, which can reach the core half after its reset, since it gets there
 about three cycles after its setup phase. The other is an access whose
 result had already reached the APB half, less than four ``apb_pclk``
 cycles before it completes. A write that meets a core reset may or may not
-have taken effect. A normal register access takes about ten ``apb_pclk``
-cycles from its setup phase to ``PREADY``, and a coefficient write one more. After either reset ends, the next access completes normally:
+have taken effect. A write cut by an APB reset may or may not take effect.
+At the rated clocks a register access takes ten ``apb_pclk`` cycles from
+its setup phase to ``PREADY``, and a coefficient access eleven. After either reset ends, the next access completes normally:
 each half of the bridge loads its handshake toggle from its synchronized copy
 of the other half's, so no access is replayed or acknowledged early.
 
@@ -566,7 +574,8 @@ effect at the first ``apb_pclk`` edge that sees it low, and holds
 functional mode, and a test mode reset must still last the minimum length
 given above. ``scan_en`` at 1
 turns every register into its scan chain and opens every clock gate; the
-outputs and state are then those of the chains.
+outputs and state are then those of the chains. ``scan_mode`` changes only
+while both resets are asserted.
 
 Ports of gf_engine
 ------------------
@@ -662,7 +671,9 @@ register after crossing the channel from the hub's staging registers.
 Word link. The hub sends the four words of a beat in four consecutive
 cycles, lanes 0 to 3. It starts a beat only while ``word_hold`` is 0; a beat
 already started is finished. The engine takes a word every cycle that
-``word_valid`` is 1.
+``word_valid`` is 1. The engine takes words, requests and releases from the
+second rising edge that sees ``rst_n`` high, and words of a released slot
+from the cycle after ``drain_release_valid``.
 
 Drain requests. The engine queues up to eight requests and answers each with
 one ``drain_valid`` beat, in request order. A request is served in a cycle in
@@ -672,8 +683,10 @@ register. Its answer therefore holds every beat of that context and index
 that started on the word link by the cycle after the request. Whether it
 holds a beat that starts later is free. A request waits from the second cycle
 after it was on the port. When the oldest request has waited 16 cycles, and
-not before, ``word_hold`` rises until it is served, so ``word_hold`` is 1 at
-the earliest in the 18th cycle after the request. At the top level
+not before, ``word_hold`` rises until it is served: it is 0 one cycle
+before the served request's ``drain_valid``, unless the next request has
+also waited 16 cycles. ``word_hold`` is therefore 1 at the earliest in the
+18th cycle after the request. At the top level
 this bounds the drain: even with its engine saturated by beats of its other
 context, a stripe that is ready to drain, with egress and completions free,
 presents its first parity beat on egress within 40 cycles. The top keeps at
@@ -681,7 +694,8 @@ most eight requests outstanding, and requests at one engine at a time, so
 the gathered ``drain_data`` of all engines can be ORed.
 
 ``drain_release_valid`` clears the touched bits of one context. It is sent
-when the context is released, after the stripe's last drain.
+when the context is released, after the answer to the stripe's last drain
+request.
 
 RTL freeze
 ----------

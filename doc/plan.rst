@@ -251,10 +251,7 @@ For other codes, a stripe of k fragments gives its engine 64k word cycles,
 and a drain of m rows needs 16m reads. In protocol order the drain still
 fits in the 64 read-free cycles of fragment 0. In interleaved order with
 held lanes a drain takes about 32m cycles, and the merge unit drains the
-four engines in turn, so the round keeps one beat a cycle only while
-4 (32m + 5) is at most 64k, about k >= 2m + 1. At k = 16, m = 4 half the
-round is spare. At k = 8, m = 4 the drains need about 530 of 512 cycles,
-about 31 bytes per cycle. The held lanes help only where a lane's next word
+four engines in turn. The held lanes help only where a lane's next word
 has the same slot and beat. Fragments sent in bursts of two or more beats,
 or two stripes mixed on one engine, read the banks as in protocol order
 while their free cycles come as in interleaved order. The bench measures the
@@ -562,7 +559,10 @@ Clocks, resets and modes
      - 5.0 ns, asynchronous to core_clk
      - 10 ns
 
-In shift mode ``scan_en`` and ``scan_mode`` are 1. Each reset is synchronized
+In shift mode ``scan_mode`` is 1 and ``scan_en`` is free: the mode covers
+the shift cycles (``scan_en`` at 1) and the capture cycles (at 0) at the
+test clock, and times ``scan_en`` from its pin to every SE pin and
+clock-gate test enable. Each reset is synchronized
 in its own domain by ``reset_sync``: two flops with an asynchronous clear,
 bypassed by ``scan_mode``, followed by two plain flops. Only the first two have
 an asynchronous clear. The plain flops keep the asynchronous edge of the
@@ -788,9 +788,11 @@ the readies are 0 from that cycle and the valids from the sixth, and the
 readies rise by the eighth edge after ``rst_n`` rises (the specification
 allows 10).
 
-``apb_presetn`` must stay low 8 APB cycles, which covers its synchronizer
-and a core access that completes meanwhile, so the acknowledge toggle has
-settled when the APB half reloads its request toggle.
+``apb_presetn`` must stay low 8 APB cycles and at least 8 core cycles
+(interface specification, section Resets). That covers its synchronizer,
+the core half's sight of ``apb_reset_flag``, and a core access that
+completes meanwhile, so the acknowledge toggle has settled when the APB
+half reloads its request toggle.
 
 Scan. Full scan with mux-scan flops (SDFHx1, which has only an inverting
 output), one chain set per clock domain, at most about 600 flops a chain.

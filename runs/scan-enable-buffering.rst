@@ -20,12 +20,20 @@ against the 0.943 ns functional cycle with its 500 ps port budget, into
 every SE pin, and the top fell to -169 ps (-72 ps after setup repair, 4,060
 violating endpoints). Those paths are static in functional mode.
 
-The flow now lifts the case analysis and cuts the paths from ``scan_en`` in
-its own optimizing stages (``release_scan_enable``), after the checks that
-read the SDC as sign-off does. The net gets its slews and its buffer tree,
-and the functional paths are timed as before. Sign-off times ``scan_en`` at
-10 ns in shift mode. The engine's timing model is written with the case
-analysis lifted, so that it keeps the arcs of ``scan_en`` for the top.
+The flow now lifts the case analysis and cuts the setup paths from
+``scan_en`` in its own optimizing stages (``release_scan_enable``), after
+the checks that read the SDC as sign-off does. The net gets its slews and
+its buffer tree, the functional paths are timed as before, and the hold
+paths from ``scan_en`` stay timed, so that hold repair covers its arrival
+at every SE pin and clock-gate test enable. Sign-off's shift mode leaves
+``scan_en`` free (no case analysis), so it times ``scan_en`` from its pin
+to those pins at the 10 ns test clock with its 4 ns budget, setup and
+hold, at SS and FF; the functional mode holds it at 0. The engine's timing
+model is written with the case analysis lifted, so that it keeps the arcs
+of ``scan_en`` for the top.
+
+The table below is the trial that chose this, when the flow still cut the
+hold paths from ``scan_en`` too and sign-off's shift mode held it at 1.
 
 .. list-table::
    :header-rows: 1

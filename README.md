@@ -141,7 +141,7 @@ The routed engine of the clean build of 9e45888, 55.296 by 59.94 um.
 ## Known weaknesses
 
 - The engine's B0 repair and split aim at the 90 ps limit itself, and only the Vt swaps keep 3% off it. The held-word flops that spill over the banks' ends bring their nets down the pin edges, where a larger B0 change met markers (run record engine-b0-pin-edge).
-- The held lanes help only where a lane's next word has the same slot and offset: fragments sent in bursts of two or more beats, two stripes mixed on one engine, and codes with k below about 2m + 1 are not held to 32.0 and not measured (design review, H3 and H4).
+- The held lanes help only where a lane's next word has the same slot and offset: fragments sent in bursts of two or more beats and two stripes mixed on one engine are not held to 32.0 and not measured, and the interleaved order is measured at k = 16, m = 4 only (design review, H3 and H4).
 - The engine places at 79.0% with the held lanes, and its detailed route needs about 30 iterations against 10 before.
 - The multiply now shares the accumulate cycle and is the engine's longest internal path (+85.1 ps on the routed layout of the trial, before the ECO), because the banks are clocked early.
 - The A0 and B0 ECOs' detailed route also reroutes some untouched nets, so neither layout keeps every A0 wire.
