@@ -59,5 +59,5 @@ reason = "scan flops are swapped in before placement and chains are stitched aft
 [frozen]
 start = "build/gf_engine/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["_08191_", "_08195_", "_09677_", "_14067_", "place2868"]
+except = ["_08195_", "_09677_", "_13633_", "_13695_", "_13815_", "_13851_", "_13897_"]
 reason = "cells that the ECO resized, legalized beside their old place (moved lines of build/gf_engine_b0/reports/b0_changes.txt, printed by eco/frozen_except.py)"
