@@ -107,16 +107,16 @@ split: eco_extract
 	  $(OUT)/eco.odb $(OUT)/eco.spef flow/split.tcl flow/split_nets.tcl flow/eco_nets.tcl flow/drc_markers.py flow/routing_layers.tcl flow/corners.tcl $(SESSION) -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/split.tcl
 
-# The split layout is extracted, and the cells of the setup paths within
-# 2 ps of missing take a faster threshold on that extraction
-# (flow/swap.tcl).
+# The split layout is extracted. On that extraction the drivers of nets
+# within 3% of the slew limit, and the cells of the setup paths within 2 ps
+# of missing, take a faster threshold (flow/swap.tcl).
 split_extract: split
 	@$(STAGE) $(OUT)/split_extract.stamp $(OUT)/logs/split_extract.log \
 	  $(OUT)/split.odb flow/extract.tcl flow/corners.tcl $(SESSION) -- env EXTRACT_STAGE=split $(OPENROAD) flow/extract.tcl
 
 swap: split_extract
 	@$(STAGE) $(OUT)/swap.stamp $(OUT)/logs/swap.log \
-	  $(OUT)/split.odb $(OUT)/split.spef flow/swap.tcl flow/vt_swap.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/swap.tcl
+	  $(OUT)/split.odb $(OUT)/split.spef flow/swap.tcl flow/vt_swap.tcl flow/split_nets.tcl eco/timing.tcl flow/corners.tcl $(SESSION) -- $(OPENROAD) flow/swap.tcl
 
 finish: swap
 	@$(STAGE) $(OUT)/finish.stamp $(OUT)/logs/finish.log \
