@@ -418,25 +418,30 @@ proved equivalent to A0's, and its sign-off read setup +4.8 ps, hold
 Known limits and open items
 ---------------------------
 
-The engine is signed off at A0 and at B0 (release 1.1, the release run of
-09a31fa). Every check of the top's A0 and B0 sign-off passes in that run
-but one goal, so both top verdicts are SIGNOFF OPEN and the top is not
-signed off. Its open items, as measured by the sign-off of that run:
+The README, section Verdicts, gives the verdicts of the latest build and
+the run that made them. Open for the delivered design:
 
-- Throughput with interleaved fragment order 26.37 against 32.0 bytes per
-  cycle (bench run ``+test=interleaved``, design review case S3). The
-  ordered ingress protocol of the interface specification sustains 32.00.
-- Starting utilization 49.4% against 52% (an own check). The die,
+- The top is not signed off at A0 or B0, and release 1.2 is not made.
+  The engine's A0 stays open on two runs of the locked engine bench,
+  which take it that a stream of beats at one slot and offset reads the
+  banks in every cycle. The present RTL sustains 32.00 bytes per cycle in
+  the interleaved order and in the ingress protocol of the interface
+  specification.
+- Flat timing of the B0 revision misses hold by 0.1 ps at FF on a path
+  from an engine's drain register to the top's gather register, which the
+  top's B0 sign-off reads 18 ps better through the engine's model.
+- Starting utilization 50.75% against 52% (an own check). The die,
   28,143 um2, meets the 28,200 um2 goal.
+- The four-state reset simulation cannot run, since Icarus 13 does not
+  elaborate one line of the engine.
 
 Limits that stay with the delivered engine:
 
-- The B0 engine's worst slew is 85.6 ps against 90 ps (run record
-  engine-b0-eco).
 - Six engine mutants survive the engine's directed bench. They change reset
   values that no port can show (run record engine-directed-bench).
 - The bench's port checks do not see a skew of one cycle between a port's
   reset and the reset of the unit behind it (run record core-reset-tree).
 - The top's timing at sign-off reads the engine through its timing model,
   so the top's slack leaves out the paths inside the engines. The flat
-  timing check links both netlists with their SPEF and stands in for that.
+  timing check links both netlists with their SPEF, at A0 and at B0, and
+  stands in for that.

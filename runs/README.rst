@@ -1212,6 +1212,26 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check)
      - 5,629
      - post-route-setup-swaps
+   * - build of 6a3758a, pass 1: engine A0 OPEN (locked bench), engine B0 PASS after its frozen list
+     - gf_engine
+     - sign-off
+     - +4.5 (B0 +4.8)
+     - 0
+     - +9.9 (B0 +2.7)
+     - 0
+     - 0 (routing check), DRC clean
+     - 1,402.5
+     - build-6a3758a
+   * - build of 6a3758a, pass 1: top A0 FAIL (one net over the slew limit, shift-mode crossings), B0 FAIL (crossings); flat B0 hold -0.1 ps
+     - pequin_ece
+     - sign-off
+     - +9.4 (B0 +8.5)
+     - 0
+     - +9.1 (B0 +2.7)
+     - 0
+     - 0 (routing check), DRC clean
+     - 5,742.1
+     - build-6a3758a
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

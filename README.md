@@ -62,6 +62,37 @@ records carry. The release notes give the history of releases and trials.
 
 ## Verdicts
 
+### Build of 6a3758a (run record build-6a3758a)
+
+Main now times `scan_en` in shift mode at both levels and runs flat timing
+on the B0 revision too. Its first pass (6a3758a; the engine's B0 sign-off
+again from 3dec26a with this layout's frozen list) gave:
+
+| configuration | verdict | failed or open | setup SS, hold FF |
+|---|---|---|---|
+| `gf_engine` | SIGNOFF OPEN (24 passed) | coverage, mutants (listed) | +4.5, +9.9 ps |
+| `gf_engine_b0` | **SIGNOFF PASS** (27 passed) | none | +4.8, +2.7 ps |
+| `pequin_ece` | SIGNOFF FAIL (25 passed) | electrical (one net 123.9 ps against 120), crossings of shift mode unlisted; levels open | +9.4, +9.1 ps |
+| `pequin_ece_b0` | SIGNOFF FAIL (28 passed) | crossings of shift mode unlisted | +8.5, +2.7 ps |
+
+Own checks of that pass: flat timing at A0 passed (+8.5 setup, +8.7 hold);
+**flat timing at B0 missed hold by 0.1 ps** at FF, on the path from
+engine 1's `drain_data[134]` register to the gather register, which the
+top's B0 sign-off reads at +18.1 ps through the engine's model; the cause
+of that gap has not been found and nothing was repaired. Utilization and
+the reset simulation are listed as before; every other own check and bad
+input passed. Paths from `scan_en` to every SE pin and the engines'
+`scan_en` pins now appear in the sign-off timing of shift mode (worst hold
++11.1 ps in the engine, +19.6 ps at the top at A0, +13.7 ps at B0).
+
+d3affb7 lists the crossings of shift mode and swaps the driver of a net
+still over the slew limit on the split extraction. Its second pass
+reproduced the engine's databases and verdicts; the top's sign-offs of
+that pass had not ended when this README was written, so the top has no
+verdict at d3affb7.
+
+### Clean build of 9e45888 (the targets table above)
+
 | configuration | verdict (clean build of 9e45888) | release bars (`signoff run --release`) |
 |---|---|---|
 | `gf_engine` (A0) | SIGNOFF OPEN (24 passed; coverage and mutants listed) | not run, an item is open |
@@ -95,13 +126,16 @@ input was refused but the reset simulation's. Three checks did not pass:
 `signoff/pending` lists the listed items with their figures and causes.
 
 - **Release 1.2** is not made (above).
+- **Flat timing at B0**: -0.1 ps of hold in the first pass of 6a3758a
+  (above); no repair made, cause of the flat against model gap not found.
+- **Top sign-off of d3affb7** (the slew swap and the shift-mode crossing
+  entries): not run to its end.
 - **Top A0 setup**: -2.3 ps on one input path in the clean build of
-  9e45888. The swap stage that mends it on a copy of that build has not
-  run in a clean build (run record post-route-setup-swaps).
+  9e45888; +9.4 ps with the swap stage in the build of 6a3758a.
 - **Reset simulation** (listed) and **flat timing** (the top's A0 miss
   read flat), own checks of that build, above.
-- **Main is ahead of that build** by the swap stage, which changes the
-  top's layout, so main needs a clean build of its own.
+- **Main is ahead of every complete build** by the slew swaps of d3affb7,
+  which change the top's layout.
 - **Two runs of the locked engine bench**, `hold` and `reset`, fail on the
   held lanes (listed). Both take it that a stream of beats at one slot and
   offset reads the banks in every cycle, which the interleaved-order goal
@@ -224,6 +258,7 @@ writes `build/signoff/NAME/report.json`, and all build output stays in
 | target | check |
 |---|---|
 | `check_flat_timing` | both levels' netlists and SPEF linked flat in OpenSTA, every mode at SS and FF |
+| `check_flat_timing_b0` | the same on both levels' B0 netlists and SPEF, with the B0 constraints read after the top's |
 | `check_utilization` | synthesized area over the core against the starting 52% |
 | `check_slvt` | SLVT share of all cells of the block, at most 32% |
 | `check_hold_buffers` | hold-buffer area, at most 10% of cell area |
@@ -240,6 +275,10 @@ writes `build/signoff/NAME/report.json`, and all build output stays in
 No clock-path slew script is written, because the constraints set no
 `-clock_path` transition limit and the command's electrical check reads the
 slew at every pin, clock pins included.
+
+`python3 flow/scan_enable_report.py build/signoff/NAME` prints, from a
+sign-off run's timing facts, the endpoints of shift mode whose paths start
+at `scan_en`, with the worst setup and hold among them at each corner.
 
 `python3 flow/floorplan_budget.py` prints the floorplan's budget tables
 (design plan, section Floorplan) from `build/pequin_ece/synth.v`, the LEFs
