@@ -90,5 +90,8 @@ and swapped the one driver (``_22972_``, AOI21x1 to SLVT); 0 remained. The
 engine's swap database came out byte for byte the same, so its later
 stages stood. The engine's two sign-off runs passed again at 15:08
 (``gf_engine`` OPEN as above, ``gf_engine_b0`` PASS). The top's A0
-sign-off and its B0 ECO were still running when this record was written, so
-pass 2 has no top verdict, no B0 flat figure and no own checks.
+sign-off gave SIGNOFF OPEN with 27 checks passed, electrical and crossings
+among them, and only levels open (the engine's listed items): setup
++9.4 ps, hold +9.1 ps, 167.9 mW. The top's B0 ECO was still running when
+this record was written, so pass 2 has no B0 verdict, no B0 flat figure
+and no own checks.

@@ -87,9 +87,11 @@ input passed. Paths from `scan_en` to every SE pin and the engines'
 
 d3affb7 lists the crossings of shift mode and swaps the driver of a net
 still over the slew limit on the split extraction. Its second pass
-reproduced the engine's databases and verdicts; the top's sign-offs of
-that pass had not ended when this README was written, so the top has no
-verdict at d3affb7.
+reproduced the engine's databases and verdicts. The top's A0 sign-off of
+d3affb7 gave **SIGNOFF OPEN** (27 passed; open only levels, which carries
+up the engine's listed items): setup +9.4 ps, hold +9.1 ps, electrical and
+crossings passed. The top's B0 ECO and sign-off of d3affb7 and its own
+checks had not ended when this README was written.
 
 ### Clean build of 9e45888 (the targets table above)
 
@@ -128,8 +130,9 @@ input was refused but the reset simulation's. Three checks did not pass:
 - **Release 1.2** is not made (above).
 - **Flat timing at B0**: -0.1 ps of hold in the first pass of 6a3758a
   (above); no repair made, cause of the flat against model gap not found.
-- **Top sign-off of d3affb7** (the slew swap and the shift-mode crossing
-  entries): not run to its end.
+- **Top B0 of d3affb7** (on the A0 layout with the slew swap): ECO,
+  sign-off and own checks not run to their end; the top's A0 of d3affb7
+  is OPEN only on levels.
 - **Top A0 setup**: -2.3 ps on one input path in the clean build of
   9e45888; +9.4 ps with the swap stage in the build of 6a3758a.
 - **Reset simulation** (listed) and **flat timing** (the top's A0 miss
