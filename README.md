@@ -135,8 +135,9 @@ input was refused but the reset simulation's. Three checks did not pass:
   is OPEN only on levels.
 - **Top A0 setup**: -2.3 ps on one input path in the clean build of
   9e45888; +9.4 ps with the swap stage in the build of 6a3758a.
-- **Reset simulation** (listed) and **flat timing** (the top's A0 miss
-  read flat), own checks of that build, above.
+- **Reset simulation** (listed). Flat timing at A0 missed in the build of
+  9e45888 (-1.5 ps) and passed in the build of 6a3758a (+8.5 ps setup,
+  +8.7 ps hold).
 - **Main is ahead of every complete build** by the slew swaps of d3affb7,
   which change the top's layout.
 - **Two runs of the locked engine bench**, `hold` and `reset`, fail on the
