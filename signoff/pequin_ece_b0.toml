@@ -1,4 +1,4 @@
-include = ["signoff/pequin_ece_b0.limits.toml", "signoff/pequin_ece_coverage.toml"]
+include = ["signoff/pequin_ece_b0.limits.toml", "signoff/pequin_ece_coverage.toml", "signoff/pequin_ece_crossings.toml"]
 design = "designs/pequin_ece.json"
 patience = 4
 
@@ -57,28 +57,6 @@ reason = "APB accesses are 32-bit and address bits 1:0 are ignored (interface sp
 what = "constant_output"
 names = ["ing_credit_engine[2]"]
 reason = "the port is sized for up to five engines, and with four the engine index never reaches 4"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_presetn"]
-modes = ["func"]
-reason = "asynchronous resets, each synchronized in its own domain by reset_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request_sync.d_reg", "u_apb_bridge.acknowledge_sync.d_reg",
-        "u_apb_bridge.apb_reset_flag_reg", "u_apb_bridge.core_reset_flag_reg"]
-modes = ["func"]
-reason = "the APB bridge's request and acknowledge toggles and each domain's reset level, each taken through a sync_cell"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.held_address[*]_reg", "u_apb_bridge.held_write_reg", "u_apb_bridge.held_wdata[*]_reg",
-        "u_apb_bridge.held_rdata[*]_reg", "u_apb_bridge.held_error_reg"]
-modes = ["func"]
-reason = "held in the source domain from the toggle's change until the other side has answered, and taken on the synchronized toggle"
-
 
 # FROZEN
 # The B0 ECO may add, resize and swap cells and legalize them, and routes
