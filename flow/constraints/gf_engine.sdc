@@ -18,11 +18,15 @@ if {$mode ne "shift"} {
 
 # ELECTRICAL
 set_max_transition 120 [current_design]
-set_load 10 [all_outputs]
 
-# The block's timing view is written without a port driver, because the
-# model would otherwise count the driver into every arc.
+# The block's timing view is written without a port driver or an output
+# load. The model would count the driver into every arc. It would also
+# count the output load into every clock-to-output arc, beside its own
+# table over the load that the level above puts on the pin: with the 10 fF
+# the engine's fast view took 198.6 ps from clk to drain_data[134] at
+# 1.44 fF, and 184.7 without.
 if {![info exists ::timing_model_view]} {
+  set_load 10 [all_outputs]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 

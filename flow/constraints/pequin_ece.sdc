@@ -23,11 +23,15 @@ if {$mode eq "shift"} {
 
 # ELECTRICAL
 set_max_transition 120 [current_design]
-set_load 10 [all_outputs]
 
-# The block's timing view is written without a port driver, because the
-# model would otherwise count the driver into every arc.
+# The block's timing view is written without a port driver or an output
+# load. The model would count the driver into every arc. It would also
+# count the output load into every clock-to-output arc, beside its own
+# table over the load that the level above puts on the pin: with the 10 fF
+# the engine's fast view took 198.6 ps from clk to drain_data[134] at
+# 1.44 fF, and 184.7 without.
 if {![info exists ::timing_model_view]} {
+  set_load 10 [all_outputs]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
@@ -39,6 +43,17 @@ set_timing_derate -late 1.05
 # twice the margin.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+
+# The engine's timing view gives each clock-to-output arc the block's latest
+# arrival at the pin, since write_timing_model keeps one arrival for each
+# arc, and early paths read it too. The engine's earliest arrival at an
+# output is down to 0.939 of its latest (scan_out[1] of the B0 engine at
+# the fast corner, 201.6 against 214.7 ps; the drain outputs 0.945 to 0.95),
+# so the early derate on its arcs is 0.95 x 0.939. Flat timing, which reads
+# the engine's cells, has no such view.
+if {[llength [get_lib_cells -quiet */gf_engine]]} {
+  set_timing_derate -early 0.89 -cell_delay [get_lib_cells */gf_engine]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
