@@ -29,8 +29,11 @@ engines.
    * - ``LEVEL.lef``
      - abstract: pins, and obstructions on every layer that the level routes on
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model at SS, TT and FF, written without a driver on the ports and
-       without derates
+     - timing model at SS, TT and FF, written without a driver on the inputs,
+       a load on the outputs or derates. Each clock-to-output arc carries the
+       level's latest arrival at the pin, so a level above derates early paths
+       through it further: the top reads the engine's with an early derate of
+       0.89 (run record engine-view-hold)
    * - ``LEVEL.v``
      - final netlist, fill and taps included
    * - ``LEVEL.spef``
