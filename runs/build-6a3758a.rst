@@ -78,8 +78,8 @@ The same endpoint reads +18.1 ps in the top's B0 sign-off, which times the
 engine by its B0 model. Flat, the launch clock runs through the engine's
 clock gate and tree to 190.3 ps at FF, and the capture clock through the
 top's long leaf branch to 257.3 ps, with 5.0 ps of common path credited.
-Why the model's arc is 18 ps longer than the flat path has not been found.
-No repair was made.
+Why the model's arc is 18 ps longer than the flat path was not found in
+this build, and no repair was made; run record engine-view-hold finds it.
 
 Pass 2 (d3affb7)
 ----------------
@@ -92,6 +92,10 @@ stages stood. The engine's two sign-off runs passed again at 15:08
 (``gf_engine`` OPEN as above, ``gf_engine_b0`` PASS). The top's A0
 sign-off gave SIGNOFF OPEN with 27 checks passed, electrical and crossings
 among them, and only levels open (the engine's listed items): setup
-+9.4 ps, hold +9.1 ps, 167.9 mW. The top's B0 ECO was still running when
-this record was written, so pass 2 has no B0 verdict, no B0 flat figure
-and no own checks.
++9.4 ps, hold +9.1 ps, 167.9 mW. The top's B0 ECO, split, swap and hand-off
+ended at 15:58. Its sign-off failed crossings on the same 181 shift-mode
+crossings as pass 1, because d3affb7 had added the shift-mode entries to
+the A0 configuration only (f093cdd puts them in one file that both read);
+every other check that ended passed (bench, slack, electrical, routing,
+LVS and more), and the run was stopped in drc at 16:01. Pass 2 therefore
+has no B0 verdict, no B0 flat figure and no own checks.
