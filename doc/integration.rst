@@ -430,9 +430,6 @@ the run that made them. Open for the delivered design:
   banks in every cycle. The present RTL sustains 32.00 bytes per cycle in
   the interleaved order and in the ingress protocol of the interface
   specification.
-- Flat timing of the B0 revision misses hold by 0.1 ps at FF on a path
-  from an engine's drain register to the top's gather register, which the
-  top's B0 sign-off reads 18 ps better through the engine's model.
 - Starting utilization 50.75% against 52% (an own check). The die,
   28,143 um2, meets the 28,200 um2 goal.
 - The four-state reset simulation cannot run, since Icarus 13 does not
@@ -447,4 +444,6 @@ Limits that stay with the delivered engine:
 - The top's timing at sign-off reads the engine through its timing model,
   so the top's slack leaves out the paths inside the engines. The flat
   timing check links both netlists with their SPEF, at A0 and at B0, and
-  stands in for that.
+  stands in for that. It reads each net across an engine's edge with the
+  top's extraction only, without the engine's own wire on it (up to
+  2.4 fF).

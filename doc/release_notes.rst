@@ -22,6 +22,15 @@ for that (run records engine-b0-pin-edge, build-9e45888 and
 post-route-setup-swaps). The engine's A0 stays open on two runs of the
 locked engine bench.
 
+The clean build of 2931f93 times ``scan_en`` in shift mode at both levels,
+runs flat timing on the B0 revision too, and writes the timing views
+without the output load, with the top's early derate of 0.89 on the
+engine's arcs (run records build-6a3758a, engine-view-hold and
+build-2931f93). Both B0 configurations are signed off there (setup
++4.8 and +4.1 ps, hold +2.7 and +1.4 ps), the top's A0 is open only on
+the engine's listed items (setup +3.2 ps, hold +9.5 ps), and flat timing
+passed at A0 and B0.
+
 Commit e555c00 repeats the slew repair at the end of the global route
 stage, each round followed by an incremental route of the nets that it
 touched, until no pin is over the limit (at most six rounds). A ``make
@@ -66,13 +75,10 @@ committed, so 840c3f0 is not signed off.
 Open past release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-- **The flow of main past release 1.1 is not signed off.** The clean build
-  of e555c00 (global route repair in rounds) was stopped in the top's
-  detailed route, which held 1 to 9 markers from the 8th to the 53rd
-  iteration at the VDD strap at x = 190.7 um. Commit 840c3f0 keeps the
-  pins off the straps and moves far clock sinks. Its clean build routed
-  the top clean at the 8th iteration, but its ECO and sign-off had not
-  ended.
+- **The A0 configurations of main are open.** In the clean build of
+  2931f93 the engine's A0 is open on the two listed runs of the locked
+  engine bench, and the top's A0 on levels, which carries that up. Both
+  B0 configurations are signed off.
 - **Detailed route tails at the north pins.** In release 1.1 the route
   ended clean at the 21st iteration and the A0 ECO at the 29th, but one
   marker stood for 5 and 15 iterations. Every marker of the tails read

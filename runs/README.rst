@@ -1232,6 +1232,36 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean
      - 5,742.1
      - build-6a3758a
+   * - session on pass 2 of that build: the engine's fast view against flat timing on the missed path, hierarchical hold -6.7 ps with the new views and derate (flat -0.1)
+     - pequin_ece
+     - OpenSTA sessions
+     - not read
+     - not read
+     - -6.7
+     - not routed again
+     - not routed again
+     - 5,742.1
+     - engine-view-hold
+   * - clean build of 2931f93: engine A0 OPEN (locked bench), engine B0 PASS
+     - gf_engine
+     - sign-off
+     - +4.5 (B0 +4.8)
+     - 0
+     - +9.9 (B0 +2.7)
+     - 0
+     - 0 (routing check), DRC clean
+     - 1,402.5
+     - build-2931f93
+   * - clean build of 2931f93: top A0 OPEN (levels only), B0 PASS; flat timing A0 +4.2 and +9.3 ps, B0 +4.8 and +3.1 ps
+     - pequin_ece
+     - sign-off
+     - +3.2 (B0 +4.1)
+     - 0
+     - +9.5 (B0 +1.4)
+     - 0
+     - 0 (routing check), DRC clean
+     - 5,746.3
+     - build-2931f93
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

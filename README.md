@@ -11,14 +11,14 @@ as 256-bit AXI4-Stream beats, and finished parity drains in job order onto a
 built in ASAP7 for 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C) as a 4:1 strip
 with 19 SRAM macros.
 
-![Routed top level](doc/images/pequin_ece_final_9e45888.png)
+![Routed top level](doc/images/pequin_ece_final_2931f93.png)
 
-Routed top level at A0, 334.08 by 84.24 um, from the clean build of 9e45888.
+Routed top level at A0, 334.08 by 84.24 um, from the clean build of 2931f93.
 
 ## Targets and results
 
-The figures below come from one `make signoff` of 9e45888 in a fresh clone
-with an empty build folder (run record build-9e45888), and from its record
+The figures below come from one `make signoff` of 2931f93 in a fresh clone
+with an empty build folder (run record build-2931f93), and from its record
 in `runs/signoff.csv`. Every limit is the specification's. Top figures rest
 on the memories' typical-only views and on the engine's timing model, and
 power rests on estimated SRAM figures, so they are estimates.
@@ -26,27 +26,28 @@ power rests on estimated SRAM figures, so they are estimates.
 | target | limit | A0 | B0 |
 |---|---|---|---|
 | clock period, both levels (`core_clk`) | 0.943 ns (1.06 GHz) at SS | met at 0.943 ns | met at 0.943 ns |
-| engine setup slack (func, SS) | at least 0, 28 ps uncertainty | +9.1 ps | +5.5 ps |
-| engine hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.7 ps | +4.3 ps |
-| engine worst slew | 120 ps (A0), 90 ps (B0) | 109.8 ps | 87.3 ps |
-| engine port skew (SS, TT, FF) | 47.15 ps (5% of the period) | 17.4, 11.8, 9.0 ps | 17.5, 12.0, 9.0 ps |
-| engine clock slew (TT) | 60 ps | 26.2 ps | 26.0 ps |
+| engine setup slack (func, SS) | at least 0, 28 ps uncertainty | +4.5 ps | +4.8 ps |
+| engine hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.9 ps | +2.7 ps |
+| engine worst slew | 120 ps (A0), 90 ps (B0) | 115.9 ps | 87.3 ps |
+| engine port skew (SS, TT, FF) | 47.15 ps (5% of the period) | 16.8, 11.5, 9.1 ps | 17.1, 11.7, 9.0 ps |
+| engine clock slew (TT) | 60 ps | 26.7 ps | 26.9 ps |
 | engine IR drop | 1.0% per rail | 0.58% VDD, 0.54% VSS | 0.58% VDD, 0.54% VSS |
 | engine die area | - (a) | 3,314 um2, 55.296 um wide | same outline |
-| engine cells and macros | at most 21,000 cells at synthesis (1.5 x 14,000) | 8,457 cells at synthesis, 4 macros | 69 slew buffers and 1 hold buffer added, 5 of 11,286 instances moved |
+| engine cells and macros | at most 21,000 cells at synthesis (1.5 x 14,000) | 8,457 cells at synthesis, 4 macros | 89 cells added (81 slew buffers and 1 hold buffer among them), 7 of 11,268 instances moved |
 | engine power (top workload) | printed only | 33.9 mW | 34.0 mW |
 | engine DRC, LVS, routing | clean | clean, 0 router markers | clean |
-| top setup slack (func, SS) | at least 0, 28 ps uncertainty | -2.3 ps, **missed** (b) | +5.0 ps |
-| top hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.3 ps | +3.9 ps |
-| top worst slew | 120 ps (A0), 90 ps (B0) | 119.4 ps | 85.9 ps |
-| top port skew (SS, TT, FF) | 47.15 ps at each corner | 30.6, 33.8, 36.3 ps | 35.5, 38.0, 40.2 ps |
-| top clock slew (TT) | 60 ps | 24.0 ps | 24.1 ps |
+| top setup slack (func, SS) | at least 0, 28 ps uncertainty | +3.2 ps | +4.1 ps |
+| top hold slack (func, FF) | at least 0, 5 ps (A0) or 10 ps (B0) uncertainty | +9.5 ps | +1.4 ps |
+| top worst slew | 120 ps (A0), 90 ps (B0) | 112.3 ps | 85.5 ps |
+| top port skew (SS, TT, FF) | 47.15 ps at each corner | 37.5, 21.5, 14.4 ps | 38.1, 21.9, 19.2 ps |
+| top clock slew (TT) | 60 ps | 27.4 ps | 28.3 ps |
 | top IR drop | 2.0% per rail | 1.23% VDD, 1.23% VSS | 1.23% VDD, 1.23% VSS |
 | IR drop, top and engine summed | 3% per rail | 1.81% VDD, 1.77% VSS | not measured |
+| flat timing across both levels (SS setup, FF hold) | at least 0 | +4.2, +9.3 ps | +4.8, +3.1 ps |
 | top die area (goal) | at most 28,200 um2 | 28,143 um2 | same outline |
 | top starting utilization | 52% | 50.75%, listed | same outline |
-| top cells and macros | at most 66,000 own cells at synthesis (1.5 x 44,000), 19 macros in the block | 23,142 own cells at synthesis, 34,999 top instances placed | 1,546 cells added, 162 of 37,352 top instances moved |
-| top power (workload) | printed only | 167.7 mW | 167.9 mW |
+| top cells and macros | at most 66,000 own cells at synthesis (1.5 x 44,000), 19 macros in the block | 23,142 own cells at synthesis, 36,018 top instances placed | 1,556 cells added, 78 of 38,371 top instances moved |
+| top power (workload) | printed only | 167.8 mW | 168.1 mW |
 | top DRC, LVS, routing | clean | clean | clean |
 | workload throughput, 16+4 stripes | at least 32.0 bytes per cycle | 32.00 | same RTL |
 | lockstep start | printed only | 27.12 | same RTL |
@@ -55,97 +56,53 @@ power rests on estimated SRAM figures, so they are estimates.
 
 (a) The engine has no area or utilization limit of its own. The starting 52% applies to the top's core.
 
-(b) One endpoint, from the input `desc_valid`. The same inputs gave +8.7 ps in the build of d3d63f6, whose clock tree stage mirrored one cell otherwise. Main now adds a stage of Vt swaps after the split, which gave +18.7 ps on a copy of this build's top (run record post-route-setup-swaps). No clean build has run it yet.
-
 The bench figures come from the top-level testbench, which both levels'
 records carry. The release notes give the history of releases and trials.
 
 ## Verdicts
 
-### Build of 6a3758a (run record build-6a3758a)
-
-Main now times `scan_en` in shift mode at both levels and runs flat timing
-on the B0 revision too. Its first pass (6a3758a; the engine's B0 sign-off
-again from 3dec26a with this layout's frozen list) gave:
-
-| configuration | verdict | failed or open | setup SS, hold FF |
-|---|---|---|---|
-| `gf_engine` | SIGNOFF OPEN (24 passed) | coverage, mutants (listed) | +4.5, +9.9 ps |
-| `gf_engine_b0` | **SIGNOFF PASS** (27 passed) | none | +4.8, +2.7 ps |
-| `pequin_ece` | SIGNOFF FAIL (25 passed) | electrical (one net 123.9 ps against 120), crossings of shift mode unlisted; levels open | +9.4, +9.1 ps |
-| `pequin_ece_b0` | SIGNOFF FAIL (28 passed) | crossings of shift mode unlisted | +8.5, +2.7 ps |
-
-Own checks of that pass: flat timing at A0 passed (+8.5 setup, +8.7 hold);
-**flat timing at B0 missed hold by 0.1 ps** at FF, on the path from
-engine 1's `drain_data[134]` register to the gather register, which the
-top's B0 sign-off reads at +18.1 ps through the engine's model; the cause
-of that gap has not been found and nothing was repaired. Utilization and
-the reset simulation are listed as before; every other own check and bad
-input passed. Paths from `scan_en` to every SE pin and the engines'
-`scan_en` pins now appear in the sign-off timing of shift mode (worst hold
-+11.1 ps in the engine, +19.6 ps at the top at A0, +13.7 ps at B0).
-
-d3affb7 lists the crossings of shift mode and swaps the driver of a net
-still over the slew limit on the split extraction. Its second pass
-reproduced the engine's databases and verdicts. The top's A0 sign-off of
-d3affb7 gave **SIGNOFF OPEN** (27 passed; open only levels, which carries
-up the engine's listed items): setup +9.4 ps, hold +9.1 ps, electrical and
-crossings passed. The top's B0 ECO and sign-off of d3affb7 and its own
-checks had not ended when this README was written.
-
-### Clean build of 9e45888 (the targets table above)
-
-| configuration | verdict (clean build of 9e45888) | release bars (`signoff run --release`) |
+| configuration | verdict (clean build of 2931f93) | release bars (`signoff run --release`) |
 |---|---|---|
 | `gf_engine` (A0) | SIGNOFF OPEN (24 passed; coverage and mutants listed) | not run, an item is open |
 | `gf_engine_b0` | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (29 passed) |
-| `pequin_ece` (A0) | SIGNOFF FAIL (26 passed; slack failed, levels open) | not run, a check failed |
+| `pequin_ece` (A0) | SIGNOFF OPEN (27 passed; levels open) | not run, an item is open |
 | `pequin_ece_b0` | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (31 passed) |
 
-Release 1.2 is not made. Both B0 configurations are signed off, and pass
-the release bars, run from c6de64d, which records this build's figures. The
-engine's A0 is open only on the two listed runs of the locked engine
-bench, which the top's levels check carries up. The top's A0 misses setup
-by 2.3 ps on one endpoint.
+The release bars were run from a2e22a4, which records this build's
+figures. The engine's A0 is open only on the two listed runs of the locked
+engine bench, and the top's A0 only on levels, which carries that up.
+Shift mode leaves `scan_en` free at both levels, so the paths from
+`scan_en` to every SE pin and the engines' `scan_en` pins are timed in
+sign-off (worst hold +11.1 ps in the engine, +2.8 ps in its B0, +24.8 ps
+at the top's A0 and +15.5 ps at its B0, all at FF).
 
-Of the own checks, the scan shift of both levels, the SLVT share, the
-hold-buffer area, the summed IR drop, the moved instances of both B0
-ECOs and the hand-off SDC of every configuration passed, and every bad
-input was refused but the reset simulation's. Three checks did not pass:
+Of the own checks, flat timing at A0 and at B0, the scan shift of both
+levels, the SLVT share, the hold-buffer area, the summed IR drop, the
+moved instances of both B0 ECOs and the hand-off SDC of every
+configuration passed, and every bad input was refused but the reset
+simulation's. Two checks did not pass:
 
-- flat timing, -1.5 ps of setup at SS, the top's A0 miss read flat;
 - utilization, 50.75% (listed);
 - the reset simulation could not run, because Icarus 13 does not
   elaborate one line of the engine (an index into the held words by a
-  signal). It failed the same way in the build of d3d63f6. A two-way
-  select of the same function lets it pass, but changes synthesis, and the
-  engine's placed utilization then exceeds the floorplan check's ceiling
-  (0.782 against 0.78), so the RTL is unchanged and the item is listed. Its bad input
-  could not be judged either (exit 2 where a miss is expected).
+  signal). A two-way select of the same function lets it pass, but changes
+  synthesis, and the engine's placed utilization then exceeds the
+  floorplan check's ceiling (0.782 against 0.78), so the RTL is unchanged
+  and the item is listed. Its bad input could not be judged either (exit 2
+  where a miss is expected).
 
 ## Open
 
 `signoff/pending` lists the listed items with their figures and causes.
 
-- **Release 1.2** is not made (above).
-- **Flat timing at B0**: -0.1 ps of hold in the first pass of 6a3758a
-  (above); no repair made, cause of the flat against model gap not found.
-- **Top B0 of d3affb7** (on the A0 layout with the slew swap): ECO,
-  sign-off and own checks not run to their end; the top's A0 of d3affb7
-  is OPEN only on levels.
-- **Top A0 setup**: -2.3 ps on one input path in the clean build of
-  9e45888; +9.4 ps with the swap stage in the build of 6a3758a.
-- **Reset simulation** (listed). Flat timing at A0 missed in the build of
-  9e45888 (-1.5 ps) and passed in the build of 6a3758a (+8.5 ps setup,
-  +8.7 ps hold).
-- **Main is ahead of every complete build** by the slew swaps of d3affb7,
-  which change the top's layout.
+- **Release 1.2** is not made: the two A0 configurations are open.
 - **Two runs of the locked engine bench**, `hold` and `reset`, fail on the
   held lanes (listed). Both take it that a stream of beats at one slot and
   offset reads the banks in every cycle, which the interleaved-order goal
   must change. The engine's coverage and mutants checks stop at that bench,
   so the engine's A0 is OPEN in every build, and the top's levels check
   carries that up. The engine's held-lane bench passes.
+- **Reset simulation** (listed), above.
 - **Starting utilization**, against 52% on the committed outline: 49.38% in
   release 1.1, 50.75% with the held lanes (design plan, section
   Floorplan). Three trials on the 52% outline overflowed the global route
@@ -172,9 +129,12 @@ no margin, and reroutes 140 nets instead of 573. With the margins of the
 top, its route held two markers at bank 0's pin edge in the build of
 d3d63f6 (run record engine-b0-pin-edge).
 
-![Routed engine](doc/images/gf_engine_final_9e45888.png)
+![Routed engine](doc/images/gf_engine_final_2931f93.png)
 
-The routed engine of the clean build of 9e45888, 55.296 by 59.94 um.
+The routed engine of the clean build of 2931f93, 55.296 by 59.94 um.
+
+The B0 layouts of the same build are `doc/images/pequin_ece_b0_final_2931f93.png`
+and `doc/images/gf_engine_b0_final_2931f93.png`.
 
 ## Known weaknesses
 
@@ -187,12 +147,12 @@ The routed engine of the clean build of 9e45888, 55.296 by 59.94 um.
 - The far-sink step finds leaf buffers by the tree builder's names and moves a register only within one root.
 - The top's clock leaf nets run on M2 to M4, although the settings give the clock M6 and M7.
 - The top's B0 sign-off does not keep placement, and the engine's B0 exception list is tied to its ECO's result.
-- tool: the router keeps an aborted run's markers in its session, so the top's B0 split retry reported 236 stale markers that are not in the layout (run record top-b0-split-retry).
+- tool: the router keeps an aborted run's markers in its session. In the build of 2931f93 the top's B0 ECO route stopped twice on a pin without access (DRT-1231) and its split once; after the retries the router reported 7,419 and 234 markers to its last iteration, while sign-off's routing and drc checks found none in the final layout (run records top-b0-split-retry and build-2931f93).
 - The A0 post-route ECO routes its touched nets in the global router's incremental mode, which counts destroyed wires' tracks as used.
 - The A0 ECO's incremental global route can still send a touched net round an engine; the split stage then buffers it along that detour rather than rerouting it short (run record post-route-eco-split).
 - The clock tree stage's `optimize_mirroring` does not always repeat on the same input. The clean builds of d3d63f6 and 9e45888 had equal top databases up to placement, and after the tree one cell stood mirrored the other way. From there the top differed, and its A0 setup came out +8.7 and -2.3 ps (run record post-route-setup-swaps). The held-lane trial and a stopped build had shown the same before.
 - The split's mid-path buffer can leave a weak driver over the limit, with an LVT swap as the last step.
-- The B0 ECO swaps flops to LVT and does not repair hold afterwards (+3.3 ps at FF, the thinnest margin).
+- The B0 ECO swaps flops to LVT and does not repair hold afterwards. The B0 hold margins at FF are the thinnest: +2.7 ps in the engine and +1.4 ps at the top (from the input `scan_in[11]`).
 - The top's overflow swings by hundreds of tracks with small placement changes, so the outline is no proven minimum.
 - The two south channels beside the gather banks stay open to placement, while the budget tables count them as the banks' only.
 - The budget tables show where placement should put the logic, not where it does.
@@ -203,6 +163,8 @@ The routed engine of the clean build of 9e45888, 55.296 by 59.94 um.
 - The scan capture compares against each flop's D in the same run, with one load pattern.
 - The top's stitch reads the engine's chain lengths from its report, and only the scan shift simulation cross-checks them.
 - The B0 scripts repeat the A0 ECO's extraction, report and legalization procedures instead of sharing them.
+- The engine's timing view keeps each clock-to-output arc's latest arrival, so the top reads those arcs with an early derate of 0.89 in place of 0.95. The view has no input slew on its clock pin, and on the path that flat timing missed at B0 in the build of 6a3758a the top then reads about 6 ps worse than flat timing (-6.7 against -0.1 ps), so the top's hold repair can add buffers that flat timing does not need (run record engine-view-hold).
+- Flat timing reads each net across an engine's edge with the top's extraction only: the engine's own wire on it, up to 2.4 fF (median 0.68 fF, `clk` 4.2 fF), is not counted (run record engine-view-hold).
 - The clock tree is built to the A0 limit of 120 ps, and B0 keeps it with 90 ps allowed (design review, F5).
 
 The release notes, section Release 1.1, describe each in full.
@@ -235,10 +197,12 @@ route_extract (the routed layout's SPEF), eco (repair on the extracted
 layout, with only the touched nets routed again), eco_extract (the repaired
 layout's SPEF), split (nets still over the slew limit split on their routed
 wires), split_extract (the split layout's SPEF), swap (a faster threshold
-for the cells of setup paths within 2 ps of missing), finish (fill,
+for the cells of setup paths within 2 ps of missing and for the drivers
+of nets within 3% of the slew limit), finish (fill,
 extraction, `6_final.*`) and gds. Each stage reruns
 when the content of its inputs changes. `abstract` writes a level's LEF and its Liberty at SS, TT and FF,
-one corner a session. `handoff` gathers GDS, LEF, Liberty, netlist, SPEF and
+one corner a session, without a driver on the inputs or a load on the
+outputs. `handoff` gathers GDS, LEF, Liberty, netlist, SPEF and
 the SDC of each mode and corner in `build/LEVEL/handoff/`. The hand-off SDC
 holds plain commands with numbers, and the port budgets, which the
 constraints count from the registers' mean clock arrival, are resolved at
