@@ -69,7 +69,7 @@ records carry. The release notes give the history of releases and trials.
 | `pequin_ece_b0` | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (31 passed) |
 
 The release bars were run from a2e22a4, which records this build's
-figures. The engine's A0 is open only on the two listed runs of the locked
+figures. Main differs from 2931f93 only in documents and records. The engine's A0 is open only on the two listed runs of the locked
 engine bench, and the top's A0 only on levels, which carries that up.
 Shift mode leaves `scan_en` free at both levels, so the paths from
 `scan_en` to every SE pin and the engines' `scan_en` pins are timed in
