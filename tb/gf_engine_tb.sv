@@ -262,7 +262,8 @@ module gf_engine_tb;
 
   // An idle engine serves a request at once, with word_hold kept at 0. Behind
   // a stream of accumulating beats the request waits until word_hold has
-  // stopped new beats.
+  // stopped new beats. The stream takes two offsets in turn, because a
+  // held lane reads no bank for a repeated offset.
   task automatic test_hold;
     int rise = -1;
     int sent;
@@ -278,9 +279,10 @@ module gf_engine_tb;
     idle(20);
 
     send_beat(1'b1, 4'd9, coef);
+    send_beat(1'b1, 4'd10, coef);
     fork
       begin
-        for (int count = 0; count < 12; count++) send_beat(1'b1, 4'd9, $urandom);
+        for (int count = 0; count < 12; count++) send_beat(1'b1, 4'(9 + count % 2), $urandom);
       end
       begin
         idle(3);
@@ -300,13 +302,16 @@ module gf_engine_tb;
 
   // A reset in mid-traffic empties the queue and clears the touched bits, so
   // the first fragment after it is written without a read of the old parity.
+  // The stream takes two offsets in turn, so that every word reads a bank
+  // and the requests wait until the reset.
   task automatic test_reset;
     logic [31:0] coef = $urandom;
 
     for (int beat = 0; beat < 4; beat++) send_beat(1'b0, 4'(beat), coef);
     send_beat(1'b1, 4'd7, coef);
+    send_beat(1'b1, 4'd8, coef);
     fork
-      for (int count = 0; count < 8; count++) send_beat(1'b1, 4'd7, $urandom);
+      for (int count = 0; count < 8; count++) send_beat(1'b1, 4'(7 + count % 2), $urandom);
     join_none
     idle(2);
     for (int beat = 0; beat < 3; beat++) request(1'b0, 2'd1, 4'(beat));
