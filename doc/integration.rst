@@ -424,12 +424,10 @@ Known limits and open items
 The README, section Verdicts, gives the verdicts of the latest build and
 the run that made them. Open for the delivered design:
 
-- The top is not signed off at A0 or B0, and release 1.2 is not made.
-  The engine's A0 stays open on two runs of the locked engine bench,
-  which take it that a stream of beats at one slot and offset reads the
-  banks in every cycle. The present RTL sustains 32.00 bytes per cycle in
-  the interleaved order and in the ingress protocol of the interface
-  specification.
+- Release 1.2 is not made. Both levels pass sign-off at A0 and B0 on the
+  layout of the clean build of 2931f93 (the A0 configurations from
+  617f15e, run record a0-signoff-617f15e). No single clean build has yet
+  signed off all four.
 - Starting utilization 50.75% against 52% (an own check). The die,
   28,143 um2, meets the 28,200 um2 goal.
 - The four-state reset simulation cannot run, since Icarus 13 does not
@@ -437,8 +435,10 @@ the run that made them. Open for the delivered design:
 
 Limits that stay with the delivered engine:
 
-- Six engine mutants survive the engine's directed bench. They change reset
-  values that no port can show (run record engine-directed-bench).
+- Four engine mutants survive the engine's A0 sign-off. Read against the
+  word link's order, three change nothing that a port shows, and one loses
+  held-lane hits after odd gaps, which only costs drain cycles. This was
+  not proved (run record a0-signoff-617f15e).
 - The bench's port checks do not see a skew of one cycle between a port's
   reset and the reset of the unit behind it (run record core-reset-tree).
 - The top's timing at sign-off reads the engine through its timing model,

@@ -31,6 +31,11 @@ build-2931f93). Both B0 configurations are signed off there (setup
 the engine's listed items (setup +3.2 ps, hold +9.5 ps), and flat timing
 passed at A0 and B0.
 
+In 617f15e the locked engine bench streams two offsets in turn in its
+``hold`` and ``reset`` runs. Signed off again on the layout of 2931f93,
+the engine's A0 and the top's A0 pass, with their release bars too (run
+record a0-signoff-617f15e).
+
 Commit e555c00 repeats the slew repair at the end of the global route
 stage, each round followed by an incremental route of the nets that it
 touched, until no pin is over the limit (at most six rounds). A ``make
@@ -75,10 +80,13 @@ committed, so 840c3f0 is not signed off.
 Open past release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-- **The A0 configurations of main are open.** In the clean build of
-  2931f93 the engine's A0 is open on the two listed runs of the locked
-  engine bench, and the top's A0 on levels, which carries that up. Both
-  B0 configurations are signed off.
+- **No clean build of main has signed off all four configurations.** The
+  clean build of 2931f93 signed off both B0 configurations. Its A0
+  configurations were open on two runs of the locked engine bench, which
+  took it that a stream of beats at one slot and offset reads the banks
+  in every cycle. With the bench of 617f15e, which streams two offsets in
+  turn, both A0 configurations pass on the same layout (run record
+  a0-signoff-617f15e).
 - **Detailed route tails at the north pins.** In release 1.1 the route
   ended clean at the 21st iteration and the A0 ECO at the 29th, but one
   marker stood for 5 and 15 iterations. Every marker of the tails read

@@ -1262,6 +1262,16 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean
      - 5,746.3
      - build-2931f93
+   * - sign-off of 617f15e (bench streams two offsets) on the layout of 2931f93: engine A0 PASS, top A0 PASS
+     - both
+     - sign-off
+     - +4.5 (top +3.2)
+     - 0
+     - +9.9 (top +9.5)
+     - 0
+     - 0 (routing check), DRC clean
+     - 1,402.5 (top 5,746.3)
+     - a0-signoff-617f15e
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces
