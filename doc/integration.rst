@@ -424,10 +424,10 @@ Known limits and open items
 The README, section Verdicts, gives the verdicts of the latest build and
 the run that made them. Open for the delivered design:
 
-- Release 1.2 is not made. Both levels pass sign-off at A0 and B0 on the
-  layout of the clean build of 2931f93 (the A0 configurations from
-  617f15e, run record a0-signoff-617f15e). No single clean build has yet
-  signed off all four.
+- Both levels pass sign-off at A0 and B0, with the release bars, in the
+  clean build of 617f15e (release 1.2, run record build-617f15e). The
+  design as a whole is not signed off, because the starting utilization
+  check fails.
 - Starting utilization 50.75% against 52% (an own check). The die,
   28,143 um2, meets the 28,200 um2 goal.
 - The four-state reset simulation cannot run, since Icarus 13 does not

@@ -7,8 +7,48 @@ hand-off views, the B0 ECO of each level on a copy of its A0 database,
 ``signoff run`` of the four configurations in both modes at every corner,
 and the own checks with their bad inputs. The newest entry comes first.
 
-Since release 1.1
------------------
+Release 1.2
+-----------
+
+Release 1.2 is commit 7c55651: the design, flow and checks of commit
+617f15e, with the record (``runs/signoff.csv``) that the release run of
+617f15e wrote, which equals the record of the build of 2931f93. Its
+figures come from that run, one ``make signoff`` of 617f15e in a fresh
+clone with an empty build folder, run on 2026-12-28 from 21:05 to 00:31
+on 15 cores (the engine on four threads, the top on eight, with the A0
+sign-off of run record a0-signoff-617f15e beside it). ``signoff run
+--release`` then ran at all four configurations on the same build folder,
+from a checkout of 7c55651 (run record build-617f15e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - release bars (``signoff run --release``)
+   * - ``gf_engine`` (A0)
+     - **SIGNOFF PASS** (26 passed)
+     - **SIGNOFF PASS** (28 passed, lock and record among them)
+   * - ``gf_engine_b0``
+     - **SIGNOFF PASS** (27 passed)
+     - **SIGNOFF PASS** (29 passed, lock and record among them)
+   * - ``pequin_ece`` (A0)
+     - **SIGNOFF PASS** (28 passed)
+     - **SIGNOFF PASS** (30 passed, lock and record among them)
+   * - ``pequin_ece_b0``
+     - **SIGNOFF PASS** (29 passed)
+     - **SIGNOFF PASS** (31 passed, lock and record among them)
+
+Every level is signed off at A0 and B0 and passes its release bars. The
+run exited with an error, because two own checks did not pass: the
+starting utilization (50.75% against 52%, listed after three trials on
+the 52% outline) and the reset simulation, which Icarus 13 could not
+elaborate. So the design as a whole is not signed off. The layouts equal
+those of the build of 2931f93 (equal DEF and netlists at all four
+configurations), so the pictures of that build show this release.
+
+What changed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The held lanes (run record interleaved-held-lanes) bring the interleaved
 order to 32.00 bytes per cycle. The clean build of d3d63f6 passed every
@@ -19,7 +59,7 @@ both B0 configurations, with the release bars too for the engine. The
 top's A0 then missed setup by 2.3 ps on one endpoint, after its tree
 stage mirrored one cell otherwise than before, and main adds a swap stage
 for that (run records engine-b0-pin-edge, build-9e45888 and
-post-route-setup-swaps). The engine's A0 stays open on two runs of the
+post-route-setup-swaps). The engine's A0 stayed open on two runs of the
 locked engine bench.
 
 The clean build of 2931f93 times ``scan_en`` in shift mode at both levels,
@@ -27,7 +67,7 @@ runs flat timing on the B0 revision too, and writes the timing views
 without the output load, with the top's early derate of 0.89 on the
 engine's arcs (run records build-6a3758a, engine-view-hold and
 build-2931f93). Both B0 configurations are signed off there (setup
-+4.8 and +4.1 ps, hold +2.7 and +1.4 ps), the top's A0 is open only on
++4.8 and +4.1 ps, hold +2.7 and +1.4 ps), the top's A0 was open only on
 the engine's listed items (setup +3.2 ps, hold +9.5 ps), and flat timing
 passed at A0 and B0.
 
@@ -77,23 +117,19 @@ checksums) and routed the top clean at the 8th iteration. Its post-route
 ECO and the sign-off of the top had not ended when this text was
 committed, so 840c3f0 is not signed off.
 
-Open past release 1.1
+Open past release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
 
-- **No clean build of main has signed off all four configurations.** The
-  clean build of 2931f93 signed off both B0 configurations. Its A0
-  configurations were open on two runs of the locked engine bench, which
-  took it that a stream of beats at one slot and offset reads the banks
-  in every cycle. With the bench of 617f15e, which streams two offsets in
-  turn, both A0 configurations pass on the same layout (run record
-  a0-signoff-617f15e).
-- **Detailed route tails at the north pins.** In release 1.1 the route
-  ended clean at the 21st iteration and the A0 ECO at the 29th, but one
-  marker stood for 5 and 15 iterations. Every marker of the tails read
-  stands at the core grid's M5 strap pair at x = 190.5 um, under the north
-  pins (run record top-grid-pads). With the fix of 840c3f0 the route of
-  trial pinx2 and of the clean build of ca5e4bc ended clean at the 8th
-  iteration. The ECO's route on that layout was not seen to its end.
+- **Starting utilization**, 50.75% against 52% (listed). The die-area goal
+  is met.
+- **Reset simulation.** Icarus 13 does not elaborate the engine's index
+  into its held words by a signal, so the check could not run in the
+  release run.
+- **The top's B0 ECO route** stops on a pin without access (DRT-1231),
+  and after the retries the router reports markers that sign-off does not
+  find in the final layout (README, Known weaknesses, the ``tool:`` item).
+- **B0 hold margins** at FF are thin: +2.7 ps in the engine and +1.4 ps at
+  the top.
 
 Release 1.1
 -----------

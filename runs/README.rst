@@ -1272,6 +1272,16 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean
      - 1,402.5 (top 5,746.3)
      - a0-signoff-617f15e
+   * - clean build of 617f15e (release 1.2): all four configurations PASS, layouts equal to the build of 2931f93
+     - both
+     - sign-off
+     - +4.5, top +3.2 (B0 +4.8, +4.1)
+     - 0
+     - +9.9, top +9.5 (B0 +2.7, +1.4)
+     - 0
+     - 0 (routing check), DRC clean
+     - 1,402.5 (top 5,746.3)
+     - build-617f15e
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

@@ -13,13 +13,14 @@ with 19 SRAM macros.
 
 ![Routed top level](doc/images/pequin_ece_final_2931f93.png)
 
-Routed top level at A0, 334.08 by 84.24 um, from the clean build of 2931f93.
+Routed top level at A0, 334.08 by 84.24 um, from the clean build of 2931f93. The clean build of 617f15e wrote the same DEF.
 
 ## Targets and results
 
-The figures below come from one `make signoff` of 2931f93 in a fresh clone
-with an empty build folder (run record build-2931f93), and from its record
-in `runs/signoff.csv`. Every limit is the specification's. Top figures rest
+The figures below come from one `make signoff` of 617f15e in a fresh clone
+with an empty build folder (run record build-617f15e), and from its record
+in `runs/signoff.csv`. Its layouts are those of the build of 2931f93 (equal
+DEF and netlists at every configuration). Every limit is the specification's. Top figures rest
 on the memories' typical-only views and on the engine's timing model, and
 power rests on estimated SRAM figures, so they are estimates.
 
@@ -61,23 +62,24 @@ records carry. The release notes give the history of releases and trials.
 
 ## Verdicts
 
-| configuration | verdict | release bars (`signoff run --release`) |
+| configuration | verdict (clean build of 617f15e) | release bars (`signoff run --release`) |
 |---|---|---|
-| `gf_engine` (A0) | **SIGNOFF PASS** (27 passed), 617f15e | **SIGNOFF PASS** (28 passed), 617f15e |
-| `gf_engine_b0` | **SIGNOFF PASS** (27 passed), 2931f93 | **SIGNOFF PASS** (29 passed), a2e22a4 |
-| `pequin_ece` (A0) | **SIGNOFF PASS** (29 passed), 617f15e | **SIGNOFF PASS** (30 passed), 617f15e |
-| `pequin_ece_b0` | **SIGNOFF PASS** (29 passed), 2931f93 | **SIGNOFF PASS** (31 passed), a2e22a4 |
+| `gf_engine` (A0) | **SIGNOFF PASS** (26 passed) | **SIGNOFF PASS** (28 passed) |
+| `gf_engine_b0` | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (29 passed) |
+| `pequin_ece` (A0) | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (30 passed) |
+| `pequin_ece_b0` | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (31 passed) |
 
-Every verdict is on the layout of the clean build of 2931f93. The B0
-configurations were signed off in that build, and the A0 configurations
-from 617f15e on a copy of its build folder, with the same figures (run
-record a0-signoff-617f15e). Main differs from 2931f93 in the engine bench
-and in documents and records. The release bars ran from the commit named,
-which holds that build's record.
+The build ran in a clone with no locked files beside it, so its lock and
+record checks were not applicable. The release bars ran on that build's
+folder from 7c55651, which holds the same design and record beside the
+locked files. This is release 1.2 (release notes). Main differs from
+617f15e only in documents and records.
+
 Shift mode leaves `scan_en` free at both levels, so the paths from
 `scan_en` to every SE pin and the engines' `scan_en` pins are timed in
 sign-off (worst hold +11.1 ps in the engine, +2.8 ps in its B0, +24.8 ps
-at the top's A0 and +15.5 ps at its B0, all at FF).
+at the top's A0 and +15.5 ps at its B0, all at FF, read in the build of
+2931f93 on the same layouts).
 
 Of the own checks, flat timing at A0 and at B0, the scan shift of both
 levels, the SLVT share, the hold-buffer area, the summed IR drop, the
@@ -88,19 +90,16 @@ simulation's. Two checks did not pass:
 - utilization, 50.75% (listed);
 - the reset simulation could not run, because Icarus 13 does not
   elaborate one line of the engine (an index into the held words by a
-  signal). A two-way select of the same function lets it pass, but changes
-  synthesis, and the engine's placed utilization then exceeds the
-  floorplan check's ceiling (0.782 against 0.78), so the RTL is unchanged
-  and the item is listed. Its bad input could not be judged either (exit 2
-  where a miss is expected).
+  signal), and its bad input could not be judged either (exit 2 where a
+  miss is expected).
+
+Every level passes sign-off in this build, but the design is not signed
+off as a whole, because the utilization check fails.
 
 ## Open
 
 `signoff/pending` lists the listed items with their figures and causes.
 
-- **Release 1.2** is not made: every configuration passes on the layout of
-  2931f93, but no single clean build has yet given SIGNOFF PASS at all four
-  with the present bench.
 - **Reset simulation** (listed), above.
 - **Starting utilization**, against 52% on the committed outline: 49.38% in
   release 1.1, 50.75% with the held lanes (design plan, section
@@ -146,7 +145,7 @@ and `doc/images/gf_engine_b0_final_2931f93.png`.
 - The far-sink step finds leaf buffers by the tree builder's names and moves a register only within one root.
 - The top's clock leaf nets run on M2 to M4, although the settings give the clock M6 and M7.
 - The top's B0 sign-off does not keep placement, and the engine's B0 exception list is tied to its ECO's result.
-- tool: the router keeps an aborted run's markers in its session. In the build of 2931f93 the top's B0 ECO route stopped twice on a pin without access (DRT-1231) and its split once; after the retries the router reported 7,419 and 234 markers to its last iteration, while sign-off's routing and drc checks found none in the final layout (run records top-b0-split-retry and build-2931f93).
+- tool: the router keeps an aborted run's markers in its session. In the builds of 2931f93 and 617f15e the top's B0 ECO route stopped twice on a pin without access (DRT-1231) and its split once; after the retries the router reported 7,419 and 234 markers to its last iteration, while sign-off's routing and drc checks found none in the final layout (run records top-b0-split-retry, build-2931f93 and build-617f15e).
 - The A0 post-route ECO routes its touched nets in the global router's incremental mode, which counts destroyed wires' tracks as used.
 - The A0 ECO's incremental global route can still send a touched net round an engine; the split stage then buffers it along that detour rather than rerouting it short (run record post-route-eco-split).
 - The clock tree stage's `optimize_mirroring` does not always repeat on the same input. The clean builds of d3d63f6 and 9e45888 had equal top databases up to placement, and after the tree one cell stood mirrored the other way. From there the top differed, and its A0 setup came out +8.7 and -2.3 ps (run record post-route-setup-swaps). The held-lane trial and a stopped build had shown the same before.
