@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 from pathlib import Path
@@ -26,6 +27,38 @@ def reset_lengths(path):
     return int(core[1]), int(core[2] or 0), int(apb[1])
 
 
+# ENGINE RTL
+# Icarus 13 does not elaborate the engine's index into its held words by a
+# signal ("not allowed in a constant expression"). Yosys reads the engine's
+# own files and writes them back as processes and operators, with no
+# optimization, and Icarus simulates that. Clock gates and macros stay
+# instances of the models that the rest of the simulation uses.
+ENGINE_FILES = [Path("rtl/gf_engine.sv"), Path("rtl/bank_ram.sv")]
+
+
+def translate_engine(work):
+    output = work / "gf_engine_translated.v"
+    output.unlink(missing_ok=True)
+    files = [str(existing(path, "engine RTL")) for path in ENGINE_FILES]
+    files += ["rtl/clock_gate.sv", "rtl/models/fakeregfile_128x64.v", options.clock_gate]
+    script = "; ".join([
+        "read_slang --top gf_engine --ignore-assertions --blackboxed-module clock_gate "
+        "--blackboxed-module fakeregfile_128x64 " + " ".join(files),
+        "hierarchy -top gf_engine",
+        "proc",
+        "bwmuxmap",
+        "opt_clean",
+        f"write_verilog -noattr {output}",
+    ])
+    translated = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                                env=dict(os.environ, TMPDIR="/tmp"))
+    (work / "translate.log").write_text(translated.stdout + translated.stderr)
+    if translated.returncode or not output.exists():
+        raise CannotRun(f"yosys could not translate the engine (exit {translated.returncode}); see {work / 'translate.log'}")
+    print("gf_engine simulated as Yosys's translation of its RTL (read_slang, proc)")
+    return output
+
+
 def top_outputs(path):
     header = existing(path, "top RTL").read_text().split(");", 1)[0]
     return re.findall(r"^\s*output\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header, re.M)
@@ -36,11 +69,13 @@ def body():
     print(f"rst_n held {core_cycles} cycles of clk and at least {core_apb_cycles} of apb_pclk, "
           f"apb_presetn {apb_cycles} cycles of apb_pclk")
 
-    sources = sorted(Path("rtl").glob("*.sv")) + sorted(Path("rtl/models").glob("*.v"))
-    if not sources:
-        raise CannotRun("no RTL under rtl/")
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
+    sources = [path for path in sorted(Path("rtl").glob("*.sv")) if path not in ENGINE_FILES]
+    sources += sorted(Path("rtl/models").glob("*.v"))
+    if not sources:
+        raise CannotRun("no RTL under rtl/")
+    sources.append(translate_engine(work))
     image = work / "reset_sim.vvp"
     image.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", "-s", "reset_sim_tb", "-o", str(image),
