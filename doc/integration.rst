@@ -430,8 +430,10 @@ the run that made them. Open for the delivered design:
   check fails.
 - Starting utilization 50.75% against 52% (an own check). The die,
   28,143 um2, meets the 28,200 um2 goal.
-- The four-state reset simulation cannot run, since Icarus 13 does not
-  elaborate one line of the engine.
+- The four-state reset simulation simulates the engine from Yosys's
+  translation of its RTL, since Icarus 13 does not elaborate one line of
+  the engine. It passes on main and has not yet run inside a clean build
+  (run record reset-sim-translation).
 
 Limits that stay with the delivered engine:
 

@@ -124,7 +124,8 @@ Open past release 1.2
   is met.
 - **Reset simulation.** Icarus 13 does not elaborate the engine's index
   into its held words by a signal, so the check could not run in the
-  release run.
+  release run. Main's script simulates the engine from Yosys's
+  translation of its RTL and passes (run record reset-sim-translation).
 - **The top's B0 ECO route** stops on a pin without access (DRT-1231),
   and after the retries the router reports markers that sign-off does not
   find in the final layout (README, Known weaknesses, the ``tool:`` item).

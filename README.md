@@ -73,7 +73,8 @@ The build ran in a clone with no locked files beside it, so its lock and
 record checks were not applicable. The release bars ran on that build's
 folder from 7c55651, which holds the same design and record beside the
 locked files. This is release 1.2 (release notes). Main differs from
-617f15e only in documents and records.
+617f15e in documents and records, and in the reset simulation's script
+(below).
 
 Shift mode leaves `scan_en` free at both levels, so the paths from
 `scan_en` to every SE pin and the engines' `scan_en` pins are timed in
@@ -91,7 +92,10 @@ simulation's. Two checks did not pass:
 - the reset simulation could not run, because Icarus 13 does not
   elaborate one line of the engine (an index into the held words by a
   signal), and its bad input could not be judged either (exit 2 where a
-  miss is expected).
+  miss is expected). Main's script now simulates the engine from Yosys's
+  translation of its RTL. Run alone on 80d30de it passes (all 8 control
+  outputs known after both resets at their minimum length) and fails on
+  its bad input (run record reset-sim-translation).
 
 Every level passes sign-off in this build, but the design is not signed
 off as a whole, because the utilization check fails.
@@ -100,7 +104,8 @@ off as a whole, because the utilization check fails.
 
 `signoff/pending` lists the listed items with their figures and causes.
 
-- **Reset simulation** (listed), above.
+- **Reset simulation**: passes on main, but not yet inside a clean
+  `make signoff` (above).
 - **Starting utilization**, against 52% on the committed outline: 49.38% in
   release 1.1, 50.75% with the held lanes (design plan, section
   Floorplan). Three trials on the 52% outline overflowed the global route
@@ -163,6 +168,7 @@ and `doc/images/gf_engine_b0_final_2931f93.png`.
 - The B0 scripts repeat the A0 ECO's extraction, report and legalization procedures instead of sharing them.
 - The engine's timing view keeps each clock-to-output arc's latest arrival, so the top reads those arcs with an early derate of 0.89 in place of 0.95. The view has no input slew on its clock pin, and on the path that flat timing missed at B0 in the build of 6a3758a the top then reads about 6 ps worse than flat timing (-6.7 against -0.1 ps), so the top's hold repair can add buffers that flat timing does not need (run record engine-view-hold).
 - Flat timing reads each net across an engine's edge with the top's extraction only: the engine's own wire on it, up to 2.4 fF (median 0.68 fF, `clk` 4.2 fF), is not counted (run record engine-view-hold).
+- The reset simulation runs the engine from Yosys's translation of its RTL, where an `if` or `case` on an unknown value passes the unknown on instead of taking one branch (run record reset-sim-translation).
 - The clock tree is built to the A0 limit of 120 ps, and B0 keeps it with 90 ps allowed (design review, F5).
 
 The release notes, section Release 1.1, describe each in full.
