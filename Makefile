@@ -180,17 +180,23 @@ signoff:
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench and its mutants at both levels, the engine
 # through global placement with the floorplan check, and the early sign-off
-# of each level's constraints. The three groups run side by side.
+# of each level's constraints, and the named RTL faults against the register
+# bench with that check's bad input. The groups run side by side.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
-	@$(MAKE) --no-print-directory -j 4 ci_model ci_function_pequin_ece ci_function_gf_engine ci_flow
+	@$(MAKE) --no-print-directory -j 5 ci_model ci_function_pequin_ece ci_function_gf_engine ci_flow ci_faults
 
 ci_model:
 	python3 -m pytest -q model/tests
 
 ci_function_%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/ci_$*
+
+ci_faults:
+	@$(MAKE) --no-print-directory check_bench_faults
+	@mkdir -p $(CHECKS_OUT)/cases
+	@checks/expect_miss.sh bench_faults $(CHECKS_OUT)/cases/bench_faults.txt $(CASE_bench_faults)
 
 ci_flow:
 	@$(MAKE) --no-print-directory LEVEL=gf_engine check_floorplan CHECK_STAGE=stitch

@@ -10,7 +10,7 @@ CHECKS_OUT ?= build/checks
 CHECK_CASES := tests/cases/checks
 FLAT_TIMING_JOBS ?= 2
 
-OWN_CHECKS := flat_timing flat_timing_b0 utilization slvt hold_buffers ir_sum reset_sim
+OWN_CHECKS := flat_timing flat_timing_b0 utilization slvt hold_buffers ir_sum reset_sim bench_faults
 
 .PHONY: own_checks check_cases $(addprefix check_,$(OWN_CHECKS))
 
@@ -51,6 +51,13 @@ check_ir_sum:
 check_reset_sim:
 	@rm -f $(CHECKS_OUT)/reset_sim.txt
 	python3 checks/reset_sim.py --work $(CHECKS_OUT)/reset_sim --verdict $(CHECKS_OUT)/reset_sim.txt
+
+# Named one-line RTL faults, each of which a run of the register bench must
+# catch. It needs only the sources, so continuous integration runs it too.
+check_bench_faults:
+	@rm -f $(CHECKS_OUT)/bench_faults.txt
+	python3 checks/bench_faults.py --faults tests/cases/bench_faults.toml --work $(CHECKS_OUT)/bench_faults \
+	  --verdict $(CHECKS_OUT)/bench_faults.txt
 
 # Every check runs even after another has failed, and the verdicts are
 # listed together at the end.
@@ -106,6 +113,8 @@ CASE_hold_buffers = python3 checks/hold_buffers.py --top $(CHECK_CASES)/netlist_
 CASE_ir_sum = python3 checks/ir_sum.py --top $(CHECK_CASES)/ir_top --engine $(CHECK_CASES)/ir_engine
 CASE_reset_sim = python3 checks/reset_sim.py --spec $(CHECK_CASES)/reset_one_cycle.rst \
   --work $(CHECKS_OUT)/cases/reset_sim
+CASE_bench_faults = python3 checks/bench_faults.py --faults $(CHECK_CASES)/bench_faults_unseen.toml \
+  --work $(CHECKS_OUT)/cases/bench_faults
 
 check_cases:
 	@mkdir -p $(CHECKS_OUT)/cases

@@ -434,6 +434,9 @@ the run that made them. Open for the delivered design:
   translation of its RTL, since Icarus 13 does not elaborate one line of
   the engine. It passes on main and has not yet run inside a clean build
   (run record reset-sim-translation).
+- The top's register bench and the check that named one-line RTL faults
+  fail one of its runs pass on main and have not yet run inside a clean
+  build (run record register-bench-faults).
 
 Limits that stay with the delivered engine:
 

@@ -126,6 +126,10 @@ Open past release 1.2
   into its held words by a signal, so the check could not run in the
   release run. Main's script simulates the engine from Yosys's
   translation of its RTL and passes (run record reset-sim-translation).
+- **Register bench.** After the release the top gained a register bench
+  and a check that named one-line RTL faults fail one of its runs. Both
+  pass on main and have not run inside a clean ``make signoff`` (run
+  record register-bench-faults).
 - **The top's B0 ECO route** stops on a pin without access (DRT-1231),
   and after the retries the router reports markers that sign-off does not
   find in the final layout (README, Known weaknesses, the ``tool:`` item).

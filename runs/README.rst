@@ -1380,6 +1380,33 @@ Bench runs that decided something
      - 9
      - port-ready-reset
 
+Named RTL faults against the register bench
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - register bench ``fields``
+     - register bench ``drop_reset``
+     - top's bench, twelve runs
+     - record
+   * - RTL as written
+     - pass
+     - pass
+     - pass
+     - register-bench-faults
+   * - ``drop_seen_reset_lost``
+     - pass
+     - fail
+     - pass
+     - register-bench-faults
+   * - ``owed_bit_12_set``
+     - fail
+     - pass
+     - pass
+     - register-bench-faults
+
 Interleaved-order attempts
 --------------------------
 

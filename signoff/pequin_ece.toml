@@ -54,3 +54,13 @@ reason = "APB accesses are 32-bit and address bits 1:0 are ignored (interface sp
 what = "constant_output"
 names = ["ing_credit_engine[2]"]
 reason = "the port is sized for up to five engines, and with four the engine index never reaches 4"
+
+# REGISTER BENCH
+# Every listed register read over all 32 bits, idle and with stripes of both
+# classes owing beats, so that the bits the register table does not list are
+# seen to read 0; and a core reset at each of sixteen offsets after a beat
+# that matches no context, after which DROP_COUNT reads its reset value.
+[[extra_bench]]
+top = "pequin_ece_regs_tb"
+files = ["tb/pequin_ece_tb_pkg.sv", "tb/pequin_ece_regs_tb.sv"]
+plusargs = ["+test=fields +seed=1", "+test=drop_reset +seed=2"]

@@ -73,8 +73,8 @@ The build ran in a clone with no locked files beside it, so its lock and
 record checks were not applicable. The release bars ran on that build's
 folder from 7c55651, which holds the same design and record beside the
 locked files. This is release 1.2 (release notes). Main differs from
-617f15e in documents and records, and in the reset simulation's script
-(below).
+617f15e in documents and records, in the reset simulation's script
+(below), and in the top's register bench and the fault check (Open).
 
 Shift mode leaves `scan_en` free at both levels, so the paths from
 `scan_en` to every SE pin and the engines' `scan_en` pins are timed in
@@ -106,6 +106,14 @@ off as a whole, because the utilization check fails.
 
 - **Reset simulation**: passes on main, but not yet inside a clean
   `make signoff` (above).
+- **Register bench and fault check**: added after release 1.2. The top's
+  register bench (`pequin_ece_regs_tb`: every register over all 32 bits,
+  and a core reset at twenty offsets around a stray beat) passes, and both
+  named faults in `tests/cases/bench_faults.toml` fail one of its runs
+  while passing all twelve runs of the top's bench. `signoff run
+  --only lock,design,bench,coverage,mutants` on the top passes with it
+  (mutants 27 of 30 and 19 of 20). It has not yet run inside a clean
+  `make signoff` (run record register-bench-faults).
 - **Starting utilization**, against 52% on the committed outline: 49.38% in
   release 1.1, 50.75% with the held lanes (design plan, section
   Floorplan). Three trials on the 52% outline overflowed the global route
@@ -186,8 +194,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the model's tests, the bench with its coverage and
 mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`),
 the engine through global placement and scan stitching with the floorplan
-and scan check, and `signoff run --early` on the engine's placed database
-and the top's synthesized netlist.
+and scan check, `signoff run --early` on the engine's placed database
+and the top's synthesized netlist, and the named RTL faults against the
+register bench (`check_bench_faults`) with that check's bad input.
 
     make LEVEL=gf_engine handoff     # engine to GDS and its hand-off views
     make LEVEL=pequin_ece handoff    # top to GDS with four engines
@@ -236,6 +245,7 @@ writes `build/signoff/NAME/report.json`, and all build output stays in
 | `check_hold_buffers` | hold-buffer area, at most 10% of cell area |
 | `check_ir_sum` | the top's and the engine's static drop added, at most 3% per rail |
 | `check_reset_sim` | four-state Icarus run, no control output unknown after reset |
+| `check_bench_faults` | each one-line RTL fault in `tests/cases/bench_faults.toml` fails a run of the register bench, which passes on the RTL as written (Verilator) |
 | `check_scan_shift_gf_engine`, `check_scan_shift_pequin_ece` | a pattern flushed through every scan chain, then a load, one capture cycle and an unload |
 | `check_cases`, `check_scan_shift_case` | each check above refused on its bad input in `tests/cases/` |
 | `LEVEL=gf_engine b0_checks` | B0 engine: instances moved against A0 (at most 3%, no macro), SLVT share and hold-buffer area of the engine alone |
@@ -273,7 +283,7 @@ registers' clock arrival by column along the strip
 | `doc/release_notes.rst` | release notes: each release run and the trials since |
 | `runs/` | run table, records of the runs that decided something, release record `signoff.csv` |
 | `rtl/`, `rtl/models/` | SystemVerilog, one module per file, and the memory models |
-| `tb/`, `model/` | self-checking top-level testbench (Verilator), Python reference model and its tests |
+| `tb/`, `model/` | self-checking testbenches (Verilator): the top's bench, the top's register bench and the engine's two benches; Python reference model and its tests |
 | `flow/`, `eco/` | Yosys and OpenROAD scripts, one per stage, with settings and constraints, and the B0 ECO |
 | `designs/`, `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `checks/`, `tests/cases/` | own sign-off checks and the bad inputs that they must refuse |
