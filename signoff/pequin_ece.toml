@@ -58,7 +58,7 @@ reason = "the port is sized for up to five engines, and with four the engine ind
 # REGISTER BENCH
 # Every listed register read over all 32 bits, idle and with stripes of both
 # classes owing beats, so that the bits the register table does not list are
-# seen to read 0; and a core reset at each of sixteen offsets after a beat
+# seen to read 0; and a core reset at each of twenty offsets around a beat
 # that matches no context, after which DROP_COUNT reads its reset value.
 [[extra_bench]]
 top = "pequin_ece_regs_tb"
