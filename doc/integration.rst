@@ -432,11 +432,12 @@ the run that made them. Open for the delivered design:
   28,143 um2, meets the 28,200 um2 goal.
 - The four-state reset simulation simulates the engine from Yosys's
   translation of its RTL, since Icarus 13 does not elaborate one line of
-  the engine. It passes on main and has not yet run inside a clean build
-  (run record reset-sim-translation).
+  the engine. It passes on main, also in a fresh clone of 9d41079 (run
+  records reset-sim-translation and build-9d41079).
 - The top's register bench and the check that named one-line RTL faults
-  fail one of its runs pass on main and have not yet run inside a clean
-  build (run record register-bench-faults).
+  fail one of its runs pass on main. The register bench runs in the
+  sign-off command's coverage and mutant checks, on the RTL only, never
+  on a netlist (run records register-bench-faults and build-9d41079).
 
 Limits that stay with the delivered engine:
 

@@ -1282,6 +1282,16 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean
      - 1,402.5 (top 5,746.3)
      - build-617f15e
+   * - clean build of 9d41079 (register bench in the top's sign-off): engine A0 and B0 PASS, top A0 PASS, same recorded figures
+     - both
+     - sign-off
+     - +4.5, top +3.2 (engine B0 +4.8)
+     - 0
+     - +9.9, top +9.5 (engine B0 +2.7)
+     - 0
+     - 0 (routing check), DRC clean
+     - 1,402.5 (top 5,746.3)
+     - build-9d41079
 
 The record flow-checks shows the checks of ``make ci`` and of the floorplan
 check stopping on deliberate faults. The record rtl-register-names traces

@@ -102,9 +102,11 @@ of all drawn (survivors 0, 20 and 24, all in ``gf_engine``) and 19 of 20 of
 control (survivor 99, in ``gf_engine``). The draw is the sign-off
 command's and holds neither named fault.
 
-What this leaves out: the register bench has not run inside a clean
-``make signoff``, so whether the sign-off command's gate simulation takes
-extra benches, and whether this one passes on the netlists, was not seen.
-The fault check builds the bench with the project's clock gate model
-(``checks/icg_model.v``), not with the model that the sign-off command
-writes for the kit's cell.
+In the clean build of 9d41079 (run record build-9d41079) the top's A0
+sign-off ran the register bench's two runs in its coverage and mutant
+checks and passed (SIGNOFF PASS, 28 passed), with the same mutant
+survivors. Its bench and gate-simulation checks ran the design's own
+bench alone, so the register bench has run on the RTL only, never on a
+netlist. The fault check builds the bench with the project's clock gate
+model (``checks/icg_model.v``), not with the model that the sign-off
+command writes for the kit's cell.

@@ -1,0 +1,106 @@
+Clean build of 9d41079
+======================
+
+``make signoff`` of 9d41079 ran from a fresh clone with an empty build
+folder, from 15:16 on 2026-12-29, at four threads for the
+engine and eight for the top. Against the build of 617f15e (release 1.2)
+the design, constraints and flow are the same; what is new is the top's
+register bench (an extra bench of the top's sign-off configuration), the
+fault check ``check_bench_faults`` and the reset simulation's script,
+which now simulates the engine from Yosys's translation of its RTL. Every
+stage ran from nothing.
+
+The recorded figures of all four configurations equal those of
+``runs/signoff.csv``, which did not change. The databases of the earlier
+builds are not on this machine, so the layouts were not compared byte for
+byte.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS, hold at FF (ps)
+   * - ``gf_engine``
+     - **SIGNOFF PASS** (26 passed)
+     - +4.5, +9.9
+   * - ``gf_engine_b0``
+     - **SIGNOFF PASS** (27 passed)
+     - +4.8, +2.7
+   * - ``pequin_ece``
+     - **SIGNOFF PASS** (28 passed)
+     - +3.2, +9.5
+   * - ``pequin_ece_b0``
+     - not ended when this record was written
+     - not ended
+
+The clone has no locked files beside it, so ``lock`` was not applicable
+and the record check had nothing to compare. No ``--release`` run was
+made on this build.
+
+The register bench in the top's sign-off
+----------------------------------------
+
+In the top's A0 sign-off the sign-off command ran the register bench's two
+runs (``test=fields,seed=1`` and ``test=drop_reset,seed=2``) in its
+coverage and mutant checks, and not in its bench and gate-simulation
+checks, which ran the design's own bench alone (12 runs; gate simulation
+24 items on the synthesized and final netlists). So the register bench
+has run on the RTL only, never on a netlist. Results of that sign-off:
+
+::
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     4 of 4 items passed
+           note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+           note: branches: 100.0% by the design's own bench alone, which is what binds at a release
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 0 (all): rtl/gf_engine.sv:167: ...
+           note: survivor 20 (all): rtl/gf_engine.sv:306: ...
+           note: survivor 24 (all): rtl/gf_engine.sv:276: ...
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 99 (control): rtl/gf_engine.sv:290: ...
+   SIGNOFF PASS pequin_ece: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The mutant draw and its survivors are those of the run in the record
+register-bench-faults (27 of 30 of all, 19 of 20 of control, every
+survivor in ``gf_engine``).
+
+Routing
+-------
+
+At the top the A0 ECO route stopped twice on a pin without access
+(DRT-1231, ``g_engine[1].u_engine/word_valid`` and
+``u_merge_unit.buffer_data[274]_reg/SE``), routed 1,184 signal nets again
+after the retries, and the router then reported 2,942 markers at every
+iteration to its last; the split's route ended at 205. The A0 ECO left
+-3.6 ps on the flow's estimate, and sign-off reads +3.2 ps after the swap
+stage, as in the build of 2931f93. The top's B0 ECO route stopped on the same two pins, routed 2,689
+signal nets and reported 7,419 markers to its last iteration; its split
+stopped once (``word_valid``) and ended at 234, as in the builds of
+2931f93 and 617f15e. Sign-off's routing and
+drc checks pass on both engine layouts and on the top's A0 layout.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` had not run when this record was
+written. The two that need only the sources ran in a second fresh clone of
+9d41079 with an empty build folder (``make check_reset_sim
+check_bench_faults``), beside the build:
+
+::
+
+   PASS reset_sim: all 8 control outputs known over 230 core cycles after both resets at their minimum length
+   bench pequin_ece_regs_tb: 2 runs at 0.943 ns, 2 faults
+   variant                      test=fields,seed=1       test=drop_reset,seed=2
+   as_written                   pass                     pass
+   drop_seen_reset_lost         pass                     fail
+   owed_bit_12_set              fail                     pass
+   FIGURE bench_faults_caught 2
+   PASS bench_faults: all 2 faults fail a run of pequin_ece_regs_tb, which passes on the RTL as written

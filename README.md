@@ -76,6 +76,13 @@ locked files. This is release 1.2 (release notes). Main differs from
 617f15e in documents and records, in the reset simulation's script
 (below), and in the top's register bench and the fault check (Open).
 
+A clean `make signoff` of 9d41079, which holds the register bench and the
+new reset simulation script, gave **SIGNOFF PASS** at `gf_engine` (26
+passed), `gf_engine_b0` (27) and `pequin_ece` (28, the register bench
+among its coverage and mutant runs), with the same recorded figures
+(run record build-9d41079). The top's B0 sign-off and the own checks of
+that build had not ended at this commit.
+
 Shift mode leaves `scan_en` free at both levels, so the paths from
 `scan_en` to every SE pin and the engines' `scan_en` pins are timed in
 sign-off (worst hold +11.1 ps in the engine, +2.8 ps in its B0, +24.8 ps
@@ -104,16 +111,22 @@ off as a whole, because the utilization check fails.
 
 `signoff/pending` lists the listed items with their figures and causes.
 
-- **Reset simulation**: passes on main, but not yet inside a clean
-  `make signoff` (above).
+- **Reset simulation**: passes on main. In a fresh clone of 9d41079 with
+  an empty build folder, `make check_reset_sim` passed (all 8 control
+  outputs known over 230 core cycles after both resets at their minimum
+  length); inside the clean `make signoff` of 9d41079 it had not run at
+  this commit (above).
 - **Register bench and fault check**: added after release 1.2. The top's
   register bench (`pequin_ece_regs_tb`: every register over all 32 bits,
   and a core reset at twenty offsets around a stray beat) passes, and both
   named faults in `tests/cases/bench_faults.toml` fail one of its runs
-  while passing all twelve runs of the top's bench. `signoff run
-  --only lock,design,bench,coverage,mutants` on the top passes with it
-  (mutants 27 of 30 and 19 of 20). It has not yet run inside a clean
-  `make signoff` (run record register-bench-faults).
+  while passing all twelve runs of the top's bench. In the clean build of
+  9d41079 the top's A0 sign-off ran it in its coverage and mutant checks
+  and passed (mutants 27 of 30 and 19 of 20). `make check_bench_faults` in
+  the same fresh clone passed (both faults caught); inside that build's own
+  checks it had not run at this commit. No
+  release has been made with it (run records register-bench-faults and
+  build-9d41079).
 - **Starting utilization**, against 52% on the committed outline: 49.38% in
   release 1.1, 50.75% with the held lanes (design plan, section
   Floorplan). Three trials on the 52% outline overflowed the global route
@@ -158,7 +171,7 @@ and `doc/images/gf_engine_b0_final_2931f93.png`.
 - The far-sink step finds leaf buffers by the tree builder's names and moves a register only within one root.
 - The top's clock leaf nets run on M2 to M4, although the settings give the clock M6 and M7.
 - The top's B0 sign-off does not keep placement, and the engine's B0 exception list is tied to its ECO's result.
-- tool: the router keeps an aborted run's markers in its session. In the builds of 2931f93 and 617f15e the top's B0 ECO route stopped twice on a pin without access (DRT-1231) and its split once; after the retries the router reported 7,419 and 234 markers to its last iteration, while sign-off's routing and drc checks found none in the final layout (run records top-b0-split-retry, build-2931f93 and build-617f15e).
+- tool: the router keeps an aborted run's markers in its session. In the builds of 2931f93, 617f15e and 9d41079 the top's B0 ECO route stopped twice on a pin without access (DRT-1231) and its split once; after the retries the router reported 7,419 and 234 markers to its last iteration, while sign-off's routing and drc checks found none in the final layout. In the build of 9d41079 the top's A0 ECO route stopped on the same two pins and reported 2,942 markers to its last iteration, and its split 205, with the same result at sign-off (run records top-b0-split-retry, build-2931f93, build-617f15e and build-9d41079).
 - The A0 post-route ECO routes its touched nets in the global router's incremental mode, which counts destroyed wires' tracks as used.
 - The A0 ECO's incremental global route can still send a touched net round an engine; the split stage then buffers it along that detour rather than rerouting it short (run record post-route-eco-split).
 - The clock tree stage's `optimize_mirroring` does not always repeat on the same input. The clean builds of d3d63f6 and 9e45888 had equal top databases up to placement, and after the tree one cell stood mirrored the other way. From there the top differed, and its A0 setup came out +8.7 and -2.3 ps (run record post-route-setup-swaps). The held-lane trial and a stopped build had shown the same before.
@@ -176,6 +189,7 @@ and `doc/images/gf_engine_b0_final_2931f93.png`.
 - The B0 scripts repeat the A0 ECO's extraction, report and legalization procedures instead of sharing them.
 - The engine's timing view keeps each clock-to-output arc's latest arrival, so the top reads those arcs with an early derate of 0.89 in place of 0.95. The view has no input slew on its clock pin, and on the path that flat timing missed at B0 in the build of 6a3758a the top then reads about 6 ps worse than flat timing (-6.7 against -0.1 ps), so the top's hold repair can add buffers that flat timing does not need (run record engine-view-hold).
 - Flat timing reads each net across an engine's edge with the top's extraction only: the engine's own wire on it, up to 2.4 fF (median 0.68 fF, `clk` 4.2 fF), is not counted (run record engine-view-hold).
+- The register bench runs on the RTL only: the sign-off command runs an extra bench in its coverage and mutant checks, and its bench and gate-simulation checks run the design's own bench alone (run record build-9d41079). The fault check builds the register bench with the project's clock gate model, not the sign-off command's.
 - The reset simulation runs the engine from Yosys's translation of its RTL, where an `if` or `case` on an unknown value passes the unknown on instead of taking one branch (run record reset-sim-translation).
 - The clock tree is built to the A0 limit of 120 ps, and B0 keeps it with 90 ps allowed (design review, F5).
 
