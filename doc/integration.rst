@@ -432,8 +432,8 @@ the run that made them. Open for the delivered design:
   28,143 um2, meets the 28,200 um2 goal.
 - The four-state reset simulation simulates the engine from Yosys's
   translation of its RTL, since Icarus 13 does not elaborate one line of
-  the engine. It passes on main, also in a fresh clone of 9d41079 (run
-  records reset-sim-translation and build-9d41079).
+  the engine. It passes on main, also inside the clean build of 9d41079
+  (run records reset-sim-translation and build-9d41079).
 - The top's register bench and the check that named one-line RTL faults
   fail one of its runs pass on main. The register bench runs in the
   sign-off command's coverage and mutant checks, on the RTL only, never

@@ -125,12 +125,14 @@ Open past release 1.2
 - **Reset simulation.** Icarus 13 does not elaborate the engine's index
   into its held words by a signal, so the check could not run in the
   release run. Main's script simulates the engine from Yosys's
-  translation of its RTL and passes, also in a fresh clone of 9d41079
-  (run records reset-sim-translation and build-9d41079).
+  translation of its RTL and passes, also inside the clean ``make
+  signoff`` of 9d41079 (run records reset-sim-translation and
+  build-9d41079).
 - **Register bench.** After the release the top gained a register bench
   and a check that named one-line RTL faults fail one of its runs. In the
   clean build of 9d41079 the top's A0 sign-off ran the bench in its
-  coverage and mutant checks and passed; its gate simulation runs the
+  coverage and mutant checks and passed, all four configurations signed
+  off, and the fault check passed; sign-off's gate simulation runs the
   design's own bench alone (run records register-bench-faults and
   build-9d41079). No release has been made with it.
 - **The top's B0 ECO route** stops on a pin without access (DRT-1231),

@@ -1282,12 +1282,12 @@ counts the router's markers at the end of detailed routing.
      - 0 (routing check), DRC clean
      - 1,402.5 (top 5,746.3)
      - build-617f15e
-   * - clean build of 9d41079 (register bench in the top's sign-off): engine A0 and B0 PASS, top A0 PASS, same recorded figures
+   * - clean build of 9d41079 (register bench in the top's sign-off): all four configurations PASS, same recorded figures
      - both
      - sign-off
-     - +4.5, top +3.2 (engine B0 +4.8)
+     - +4.5, top +3.2 (B0 +4.8, +4.1)
      - 0
-     - +9.9, top +9.5 (engine B0 +2.7)
+     - +9.9, top +9.5 (B0 +2.7, +1.4)
      - 0
      - 0 (routing check), DRC clean
      - 1,402.5 (top 5,746.3)

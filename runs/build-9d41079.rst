@@ -34,8 +34,8 @@ Verdicts
      - **SIGNOFF PASS** (28 passed)
      - +3.2, +9.5
    * - ``pequin_ece_b0``
-     - not ended when this record was written
-     - not ended
+     - **SIGNOFF PASS** (29 passed)
+     - +4.1, +1.4
 
 The clone has no locked files beside it, so ``lock`` was not applicable
 and the record check had nothing to compare. No ``--release`` run was
@@ -84,23 +84,31 @@ stage, as in the build of 2931f93. The top's B0 ECO route stopped on the same tw
 signal nets and reported 7,419 markers to its last iteration; its split
 stopped once (``word_valid``) and ended at 234, as in the builds of
 2931f93 and 617f15e. Sign-off's routing and
-drc checks pass on both engine layouts and on the top's A0 layout.
+drc checks pass on all four final layouts.
 
 Own checks
 ----------
 
-The own checks of ``make signoff`` had not run when this record was
-written. The two that need only the sources ran in a second fresh clone of
-9d41079 with an empty build folder (``make check_reset_sim
-check_bench_faults``), beside the build:
+From the build's ``make own_checks``:
 
 ::
 
+   PASS flat_timing: worst flat setup 4.2 ps, hold 9.3 ps, none negative; 4 sessions (func,shift at SS,FF)
+   PASS flat_timing_b0: worst flat setup 4.8 ps, hold 3.1 ps, none negative; 4 sessions (func,shift at SS,FF)
+   FAIL utilization: 50.75% of the top's core at synthesis against the starting 52% (passes from 51.5% to under 52.5%); engine alone 72.00%
+   PASS slvt: 0.57% of 77974 cells are SLVT (at most 32%); top 1.14%, engine 0.08%
+   PASS hold_buffers: hold buffers are 3.60% of the block's cell area (at most 10% in the block and at each level); top 4.88%, engine 2.29%
+   PASS ir_sum: summed static drop VDD 1.806%, VSS 1.769% (at most 3% per rail; top plus engine)
    PASS reset_sim: all 8 control outputs known over 230 core cycles after both resets at their minimum length
-   bench pequin_ece_regs_tb: 2 runs at 0.943 ns, 2 faults
-   variant                      test=fields,seed=1       test=drop_reset,seed=2
-   as_written                   pass                     pass
-   drop_seen_reset_lost         pass                     fail
-   owed_bit_12_set              fail                     pass
-   FIGURE bench_faults_caught 2
    PASS bench_faults: all 2 faults fail a run of pequin_ece_regs_tb, which passes on the RTL as written
+
+So the reset simulation and the fault check pass inside a clean ``make
+signoff``, and of the own checks only utilization fails (listed). The
+scan shift of both levels, the B0 moves (7 and 78 instances), the SLVT and
+hold-buffer shares of both B0 revisions and the hand-off SDC of the
+four configurations passed. The bad inputs of the own checks (``make
+check_cases``) had not ended when this record was written.
+
+The same two source-only checks also passed in a second fresh clone of
+9d41079 with an empty build folder (``make check_reset_sim
+check_bench_faults``), beside the build.

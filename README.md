@@ -78,10 +78,11 @@ locked files. This is release 1.2 (release notes). Main differs from
 
 A clean `make signoff` of 9d41079, which holds the register bench and the
 new reset simulation script, gave **SIGNOFF PASS** at `gf_engine` (26
-passed), `gf_engine_b0` (27) and `pequin_ece` (28, the register bench
-among its coverage and mutant runs), with the same recorded figures
-(run record build-9d41079). The top's B0 sign-off and the own checks of
-that build had not ended at this commit.
+passed), `gf_engine_b0` (27), `pequin_ece` (28, the register bench
+among its coverage and mutant runs) and `pequin_ece_b0` (29), with the
+same recorded figures and the same own-check figures; there the reset
+simulation and the fault check passed, and utilization failed as before
+(run record build-9d41079). No `--release` run was made on it.
 
 Shift mode leaves `scan_en` free at both levels, so the paths from
 `scan_en` to every SE pin and the engines' `scan_en` pins are timed in
@@ -111,20 +112,18 @@ off as a whole, because the utilization check fails.
 
 `signoff/pending` lists the listed items with their figures and causes.
 
-- **Reset simulation**: passes on main. In a fresh clone of 9d41079 with
-  an empty build folder, `make check_reset_sim` passed (all 8 control
-  outputs known over 230 core cycles after both resets at their minimum
-  length); inside the clean `make signoff` of 9d41079 it had not run at
-  this commit (above).
+- **Reset simulation**: passes on main and inside the clean `make
+  signoff` of 9d41079 (all 8 control outputs known over 230 core cycles
+  after both resets at their minimum length), but has not been part of a
+  release (above).
 - **Register bench and fault check**: added after release 1.2. The top's
   register bench (`pequin_ece_regs_tb`: every register over all 32 bits,
   and a core reset at twenty offsets around a stray beat) passes, and both
   named faults in `tests/cases/bench_faults.toml` fail one of its runs
   while passing all twelve runs of the top's bench. In the clean build of
   9d41079 the top's A0 sign-off ran it in its coverage and mutant checks
-  and passed (mutants 27 of 30 and 19 of 20). `make check_bench_faults` in
-  the same fresh clone passed (both faults caught); inside that build's own
-  checks it had not run at this commit. No
+  and passed (mutants 27 of 30 and 19 of 20), and the fault check passed
+  among that build's own checks (both faults caught). No
   release has been made with it (run records register-bench-faults and
   build-9d41079).
 - **Starting utilization**, against 52% on the committed outline: 49.38% in
