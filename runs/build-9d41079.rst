@@ -2,7 +2,7 @@ Clean build of 9d41079
 ======================
 
 ``make signoff`` of 9d41079 ran from a fresh clone with an empty build
-folder, from 15:16 on 2026-12-29, at four threads for the
+folder, from 15:16 to 22:11 on 2026-12-29, at four threads for the
 engine and eight for the top. Against the build of 617f15e (release 1.2)
 the design, constraints and flow are the same; what is new is the top's
 register bench (an extra bench of the top's sign-off configuration), the
@@ -106,8 +106,15 @@ So the reset simulation and the fault check pass inside a clean ``make
 signoff``, and of the own checks only utilization fails (listed). The
 scan shift of both levels, the B0 moves (7 and 78 instances), the SLVT and
 hold-buffer shares of both B0 revisions and the hand-off SDC of the
-four configurations passed. The bad inputs of the own checks (``make
-check_cases``) had not ended when this record was written.
+four configurations passed. Every bad input was refused, those of the
+reset simulation and the fault check among them:
+
+::
+
+   case reset_sim: missed as expected: FAIL reset_sim: control outputs unknown after reset: ing_tready, ing_credit_valid, egr_tvalid, egr_tlast, cpl_valid, desc_ready (of 8, over 215 cycles)
+   case bench_faults: missed as expected: FAIL bench_faults: 1 of 1 faults pass every run of pequin_ece_regs_tb: comment_changed
+
+``make signoff`` ended with an error, on utilization alone.
 
 The same two source-only checks also passed in a second fresh clone of
 9d41079 with an empty build folder (``make check_reset_sim

@@ -81,8 +81,8 @@ new reset simulation script, gave **SIGNOFF PASS** at `gf_engine` (26
 passed), `gf_engine_b0` (27), `pequin_ece` (28, the register bench
 among its coverage and mutant runs) and `pequin_ece_b0` (29), with the
 same recorded figures and the same own-check figures; there the reset
-simulation and the fault check passed, and utilization failed as before
-(run record build-9d41079). No `--release` run was made on it.
+simulation and the fault check passed, every bad input was refused, and
+utilization failed as before (run record build-9d41079). No `--release` run was made on it.
 
 Shift mode leaves `scan_en` free at both levels, so the paths from
 `scan_en` to every SE pin and the engines' `scan_en` pins are timed in
